@@ -1,0 +1,94 @@
+{
+  "top": "pcs_lane",
+  "files": [
+    "rtl/clock_mux.v",
+    "rtl/clock_gate.v",
+    "rtl/reset_sync.v",
+    "rtl/sync_bit.v",
+    "rtl/rx_port.v",
+    "rtl/marker_lock.v",
+    "rtl/symbol_align.v",
+    "rtl/syndrome_engine.v",
+    "rtl/key_solver.v",
+    "rtl/result_sync.v",
+    "rtl/settings_sync.v",
+    "rtl/elastic_buffer.v",
+    "rtl/tx_status_insert.v",
+    "rtl/tx_port.v",
+    "rtl/pcs_lane.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcs_monitor_tb",
+    "files": [
+      "rtl/histogram_ram.v",
+      "rtl/rx_capture.v",
+      "rtl/lane_crossbar.v",
+      "rtl/ser_monitor.v",
+      "rtl/lane_watchdog.v",
+      "rtl/histogram_engine.v",
+      "rtl/settings_load.v",
+      "rtl/csr_port.v",
+      "rtl/csr_block.v",
+      "rtl/pcs_monitor.v",
+      "tb/pcs_monitor_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pcs_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pcs_lane/config.mk",
+    "sdc": [
+      "constraints/pcs_lane.func.sdc",
+      "constraints/pcs_lane.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,86 @@
+module lane_crossbar (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [799:0] rx_data,
+  input  wire [47:0]  rx_side,
+  input  wire [23:0]  lane_map,
+  input  wire [7:0]   lane_locked,
+  input  wire [7:0]   lane_degraded,
+  output reg  [799:0] tx_data,
+  output reg  [47:0]  tx_side,
+  output reg  [7:0]   tx_restart,
+  output reg  [15:0]  tx_status
+);
+
+  reg  [799:0] rx_data_held;
+  reg  [47:0]  rx_side_held;
+  reg  [23:0]  previous_map;
+  wire [847:0] rx_words;
+  wire [15:0]  lane_status;
+
+  // input registers, after the route from the partitions
+  always @(posedge clk) begin
+    rx_data_held <= rx_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_side_held <= 48'd0;
+    end else begin
+      rx_side_held <= rx_side;
+    end
+  end
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : source_word
+      assign rx_words[106*lane +: 106] = {rx_side_held[6*lane +: 6], rx_data_held[100*lane +: 100]};
+      assign lane_status[2*lane +: 2] = {lane_locked[lane], lane_degraded[lane]};
+    end
+  endgenerate
+
+  // select per transmit lane and output registers
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : transmit_lane
+      localparam [2:0] IDENTITY = lane;
+      wire [2:0]   source = lane_map[3*lane +: 3];
+      wire [105:0] word;
+      wire [1:0]   status;
+
+      lane_select #(
+        .WIDTH(106)
+      ) u_word_select (
+        .words(rx_words),
+        .select(source),
+        .word(word)
+      );
+
+      lane_select #(
+        .WIDTH(2)
+      ) u_status_select (
+        .words(lane_status),
+        .select(source),
+        .word(status)
+      );
+
+      always @(posedge clk) begin
+        tx_data[100*lane +: 100] <= word[99:0];
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          tx_side[6*lane +: 6] <= 6'd0;
+          tx_restart[lane] <= 1'b0;
+          tx_status[2*lane +: 2] <= 2'd0;
+          previous_map[3*lane +: 3] <= IDENTITY;
+        end else begin
+          tx_side[6*lane +: 6] <= word[105:100];
+          tx_restart[lane] <= (source != previous_map[3*lane +: 3]);
+          tx_status[2*lane +: 2] <= status;
+          previous_map[3*lane +: 3] <= source;
+        end
+      end
+    end
+  endgenerate
+
+endmodule

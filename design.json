@@ -8,19 +8,26 @@
     "rtl/rx_port.v",
     "rtl/marker_lock.v",
     "rtl/symbol_align.v",
+    "rtl/gf_expand.v",
+    "rtl/gf_multiply_constant.v",
+    "rtl/gf_multiply_expanded.v",
     "rtl/syndrome_engine.v",
     "rtl/key_solver.v",
     "rtl/result_sync.v",
     "rtl/settings_sync.v",
     "rtl/elastic_buffer.v",
+    "rtl/status_parity.v",
     "rtl/tx_status_insert.v",
     "rtl/tx_port.v",
     "rtl/pcs_lane.v",
     "rtl/histogram_ram.v",
     "rtl/rx_capture.v",
+    "rtl/lane_select.v",
     "rtl/lane_crossbar.v",
     "rtl/ser_monitor.v",
     "rtl/lane_watchdog.v",
+    "rtl/prefix_level.v",
+    "rtl/counter_increment.v",
     "rtl/histogram_engine.v",
     "rtl/settings_load.v",
     "rtl/csr_port.v",

@@ -1,5 +1,5 @@
 module pcs_lane #(
-  parameter EB_DEPTH = 8
+  parameter EB_DEPTH = 6
 ) (
   input  wire        core_clk,
   input  wire        rx_clk,

@@ -72,7 +72,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload"

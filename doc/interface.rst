@@ -147,7 +147,8 @@ Registers
 ---------
 
 Addresses are in units of one 32-bit register. Unused bits read 0 and are
-ignored on write. RW registers read back what was written. Domain
+ignored on write. A write to a read-only register is acknowledged without
+error and has no effect. RW registers read back what was written. Domain
 ``reg`` registers are reset by ``reg_rst_n`` and domain ``core`` registers by
 ``core_rst_n``.
 

@@ -178,7 +178,7 @@ module marker_lock (
   wire word_valid = next_state == LOCKED;
 
   assign side[0] = word_valid;
-  assign side[1] = word_valid && marker_due;
+  assign side[1] = word_valid && marker_due && marker_seen;
   assign side[2] = word_valid && codeword_start;
   assign side[5:3] = word_valid && codeword_start ? cw_offset : 3'd0;
 

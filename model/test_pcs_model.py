@@ -1,0 +1,142 @@
+import random
+import unittest
+
+import pcs_model as model
+
+
+def random_codeword(generator):
+    return model.encode([generator.randrange(model.FIELD_SIZE) for _ in range(model.K)])
+
+
+def corrupt(codeword, errors):
+    received = list(codeword)
+    for position, error in errors.items():
+        received[position] ^= error
+    return received
+
+
+class Code(unittest.TestCase):
+    def test_field(self):
+        self.assertEqual(model.EXP[10], 0x009)
+        self.assertEqual(model.EXP[1023], 1)
+        self.assertEqual(len(set(model.EXP[:1023])), 1023)
+
+    def test_encoder_gives_zero_syndromes(self):
+        generator = random.Random(2)
+        for _ in range(3):
+            codeword = random_codeword(generator)
+            self.assertEqual(model.syndromes(codeword), [0] * model.PARITY)
+
+    def test_systematic(self):
+        message = list(range(model.K))
+        self.assertEqual(model.encode(message)[:model.K], message)
+
+    def test_error_syndromes_match_codeword(self):
+        generator = random.Random(3)
+        errors = model.random_errors(generator, 7)
+        received = corrupt(random_codeword(generator), errors)
+        self.assertEqual(model.syndromes(received), model.error_syndromes(errors))
+
+    def test_degree_equals_error_count_up_to_15(self):
+        generator = random.Random(4)
+        codeword = random_codeword(generator)
+        for count in range(16):
+            errors = model.random_errors(generator, count)
+            self.assertEqual(model.degree(corrupt(codeword, errors)), count)
+
+    def test_degree_over_15_errors_is_mostly_15(self):
+        generator = random.Random(5)
+        lengths = [model.berlekamp_massey(model.error_syndromes(model.random_errors(generator, count)))[1]
+                   for count in (16, 20, 40, 200) for _ in range(50)]
+        self.assertGreaterEqual(lengths.count(15), 190)
+        self.assertTrue(all(length >= 15 for length in lengths))
+
+    def test_decoder_corrects_15(self):
+        generator = random.Random(6)
+        codeword = random_codeword(generator)
+        received = corrupt(codeword, model.random_errors(generator, 15))
+        self.assertEqual(model.decode(received), codeword)
+
+
+class Status(unittest.TestCase):
+    def setUp(self):
+        generator = random.Random(7)
+        data = [generator.randrange(model.FIELD_SIZE) for _ in range(model.K - 7)]
+        self.sent = model.marker_codeword(data)
+
+    def test_marker_layout(self):
+        pattern = 0
+        for k, symbol in enumerate(self.sent[:6]):
+            pattern |= symbol << (10 * k)
+        self.assertEqual(pattern, model.MARKER_PATTERN)
+        self.assertEqual(self.sent[model.STATUS_SYMBOL], 0)
+
+    def test_patch_keeps_codeword(self):
+        for status in range(4):
+            transmitted = model.insert_status(self.sent, status)
+            self.assertEqual(model.syndromes(transmitted), [0] * model.PARITY)
+            self.assertEqual(transmitted[model.STATUS_SYMBOL], status)
+            changed = [index for index in range(model.N) if transmitted[index] != self.sent[index]]
+            self.assertTrue(all(index == 6 or index >= model.K for index in changed))
+
+    def test_link_error_in_status_symbol(self):
+        status = model.status_value(degraded=True, locked=True)
+        received = corrupt(self.sent, {model.STATUS_SYMBOL: 0x002, 300: 0x1A5})
+        transmitted = model.insert_status(received, status)
+        self.assertEqual(model.degree(transmitted), 2)
+        decoded = model.decode(transmitted)
+        self.assertEqual(decoded, model.insert_status(self.sent, status))
+        self.assertEqual(decoded[model.STATUS_SYMBOL], status)
+
+
+class Lane(unittest.TestCase):
+    def test_words_and_alignment(self):
+        symbols = list(range(100))
+        words = model.words_from_symbols(symbols, slip=0)
+        self.assertEqual(model.symbols_from_word(words[1]), list(range(10, 20)))
+        slipped = model.words_from_symbols(symbols, slip=30)
+        self.assertEqual(model.symbols_from_word(slipped[0]), list(range(3, 13)))
+
+        # marker at symbol 47, slip of 37 bits: the window offset is 433 mod 100 = 33,
+        # so the aligned word starts 20 bits (two symbols) ahead of the marker
+        self.assertEqual(model.aligned_offset(470, 37), 5)
+
+    def test_crossbar(self):
+        words = list(range(8))
+        self.assertEqual(model.crossbar(0xFAC688, words), words)
+        self.assertEqual(model.crossbar(0, words), [0] * 8)
+
+
+class Monitors(unittest.TestCase):
+    def test_ser_equal_thresholds(self):
+        monitor = model.SerMonitor(window=2, activate=5, deactivate=5)
+        monitor.result(2)
+        monitor.result(3)
+        self.assertTrue(monitor.flag)
+        monitor.result(5)
+        monitor.result(0)
+        self.assertFalse(monitor.flag)
+        self.assertEqual(monitor.last_sum, 5)
+
+    def test_ser_uncorrectable_weight_and_zero_window(self):
+        monitor = model.SerMonitor(window=1, activate=16, deactivate=0, weight=16)
+        monitor.result(16)
+        self.assertTrue(monitor.flag)
+        monitor.set_window(0)
+        self.assertFalse(monitor.flag)
+        monitor.result(16)
+        self.assertFalse(monitor.flag)
+
+    def test_histogram_slots(self):
+        histogram = model.Histogram(slot_length=2)
+        for length in (3, 0, 16, 15, 3):
+            histogram.result(length)
+        self.assertEqual(histogram.slot, 2)
+        self.assertEqual(histogram.counters[0][3], 1)
+        self.assertEqual(histogram.counters[1][0], 1)
+        self.assertEqual(histogram.counters[1][15], 1)
+        self.assertEqual(histogram.counters[2][3], 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,2305 @@
+`timescale 1ns/1ps
+
+module pcs_monitor_tb;
+
+  `include "rs_code.svh"
+
+  localparam int LANES = 8;
+  localparam int RING = 64;
+  localparam int WORD_RING = 4096;
+  localparam int MAX_RESULTS = 4096;
+  localparam int MAX_ERRORS = 48;
+  localparam int SWEEP_STRIDE = 96;
+  localparam int SWEEP_RECORDS = 336;
+  localparam longint MARKER_PATTERN = 60'hA5F3C960E1B4D27;
+  localparam logic [99:0] FILL_WORD = {10{10'h155}};
+
+  // results reach the registers this long after the word with the codeword's last symbol:
+  // the solver's 36 cycles plus capture, alignment and the crossing
+  localparam int RESULT_MIN_CYCLES = 4;
+  localparam int RESULT_MAX_CYCLES = 60;
+
+  // registers
+  localparam int ID = 'h000;
+  localparam int LANE_MAP = 'h001;
+  localparam int LANE_STATUS = 'h002;
+  localparam int WATCHDOG = 'h003;
+  localparam int HIST_SLOT_LENGTH = 'h004;
+  localparam int HIST_HIGH = 'h005;
+  localparam int HIST_SLOT = 'h006;
+  localparam int EB_FLAGS = 'h007;
+  localparam int MARKER_SPACING = 'h100;
+  localparam int LOCK_MISSES = 'h101;
+  localparam int SER_WINDOW = 'h102;
+  localparam int SER_ACTIVATE = 'h103;
+  localparam int SER_DEACTIVATE = 'h104;
+  localparam int SER_UNCORR_WEIGHT = 'h105;
+  localparam int SER_LAST_SUM = 'h106;
+  localparam int CW_COUNT = 'h107;
+  localparam int IDENTITY_MAP = 'hFAC688;
+
+  function automatic int lane_register(int register, int lane);
+    return register + 16 * lane;
+  endfunction
+
+  function automatic int hist_address(int lane, int slot, int bin);
+    return 'h800 + 256 * lane + 16 * slot + bin;
+  endfunction
+
+  // ports
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic        reg_clk = 0;
+  logic        reg_rst_n = 0;
+  logic [7:0]  rx_clk = 0;
+  logic [7:0]  rx_rst_n = 0;
+  logic [99:0] rx_data [LANES];
+  wire  [99:0] tx_data [LANES];
+  wire  [7:0]  fec_degraded;
+  logic        csr_req = 0;
+  logic        csr_write = 0;
+  logic [11:0] csr_addr = 0;
+  logic [31:0] csr_wdata = 0;
+  wire         csr_ack;
+  wire  [31:0] csr_rdata;
+  wire         csr_error;
+  wire  [35:0] scan_out;
+
+  pcs_monitor dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk_0(rx_clk[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_clk_4(rx_clk[4]),
+    .rx_clk_5(rx_clk[5]),
+    .rx_clk_6(rx_clk[6]),
+    .rx_clk_7(rx_clk[7]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .rx_rst_n_4(rx_rst_n[4]),
+    .rx_rst_n_5(rx_rst_n[5]),
+    .rx_rst_n_6(rx_rst_n[6]),
+    .rx_rst_n_7(rx_rst_n[7]),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .phy_rx_data_0(rx_data[0]),
+    .phy_rx_data_1(rx_data[1]),
+    .phy_rx_data_2(rx_data[2]),
+    .phy_rx_data_3(rx_data[3]),
+    .phy_rx_data_4(rx_data[4]),
+    .phy_rx_data_5(rx_data[5]),
+    .phy_rx_data_6(rx_data[6]),
+    .phy_rx_data_7(rx_data[7]),
+    .phy_tx_data_0(tx_data[0]),
+    .phy_tx_data_1(tx_data[1]),
+    .phy_tx_data_2(tx_data[2]),
+    .phy_tx_data_3(tx_data[3]),
+    .phy_tx_data_4(tx_data[4]),
+    .phy_tx_data_5(tx_data[5]),
+    .phy_tx_data_6(tx_data[6]),
+    .phy_tx_data_7(tx_data[7]),
+    .fec_degraded(fec_degraded),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .csr_error(csr_error),
+    .scan_clk(1'b0),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(36'd0),
+    .scan_out(scan_out)
+  );
+
+  // failures
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic bit first_few(ref int count);
+    count++;
+    return count <= 4;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // clocks: every rx_clk at the core period with a phase of its own
+  real period = 0.941;
+  real clock_high;
+  real clock_low;
+  bit  clocks_ready = 0;
+  int  rx_phase_ps [LANES] = '{113, 257, 331, 468, 592, 671, 809, 887};
+  bit  [7:0] rx_running = 8'hFF;
+  int  rx_restart_ps [LANES];
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.941;
+    void'($value$plusargs("test=%s", test_name));
+    clock_high = $rtoi(period * 500.0 + 0.5) / 1000.0;
+    clock_low = period - clock_high;
+    clocks_ready = 1;
+    forever begin
+      core_clk = 1;
+      #(clock_high);
+      core_clk = 0;
+      #(clock_low);
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      reg_clk = 1;
+      #5;
+      reg_clk = 0;
+      #5;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : rx_clock
+    initial begin
+      wait (clocks_ready && traffic_ready);
+      #(rx_phase_ps[lane] / 1000.0);
+      forever begin
+        if (!rx_running[lane]) begin
+          wait (rx_running[lane]);
+          #(rx_restart_ps[lane] / 1000.0);
+        end
+        rx_clk[lane] = 1;
+        #(clock_high);
+        rx_clk[lane] = 0;
+        #(clock_low);
+      end
+    end
+  end
+
+  function automatic realtime cycles(real count);
+    return count * period;
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  // random numbers, xorshift, one stream per lane and one for the sequencer
+  longint unsigned random_state [LANES + 1];
+
+  function automatic int unsigned random_next(int stream);
+    longint unsigned state;
+    state = random_state[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    random_state[stream] = state;
+    return state[47:16];
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    return random_next(stream) % limit;
+  endfunction
+
+  // case files written by the reference model
+  logic [15:0] rs_reference [0:N_SYMBOLS + 3 * PARITY - 1];
+  logic [15:0] sweep [0:SWEEP_RECORDS * SWEEP_STRIDE - 1];
+  int parity_change [0:3][0:PARITY-1];
+
+  task automatic load_cases();
+    $readmemh("tests/cases/rs_reference.mem", rs_reference);
+    $readmemh("tests/cases/error_sweep.mem", sweep);
+    /* verilator unroll_disable */
+    for (int status = 0; status < 4; status++)
+      for (int index = 0; index < PARITY; index++)
+        parity_change[status][index] = status == 0 ? 0 : rs_reference[N_SYMBOLS + (status - 1) * PARITY + index];
+  endtask
+
+  // the bench's encoder, syndromes, solver and decoder against the model's vectors
+  task automatic check_code();
+    int positions [0:47];
+    int values [0:47];
+    int count;
+    int expected;
+    int mismatches;
+    mismatches = 0;
+    /* verilator unroll_disable */
+    for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+      work[symbol] = symbol < K_SYMBOLS ? rs_reference[symbol] : 0;
+    encode_work();
+    /* verilator unroll_disable */
+    for (int symbol = K_SYMBOLS; symbol < N_SYMBOLS; symbol++)
+      if (work[symbol] != rs_reference[symbol])
+        mismatches++;
+    syndromes_of_work();
+    if (mismatches != 0 || !syndromes_zero())
+      fail("the bench's encoder differs from the model's reference codeword");
+
+    /* verilator unroll_disable */
+    for (int status = 1; status < 4; status++) begin
+      /* verilator unroll_disable */
+      for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+        work[symbol] = symbol == 6 ? status : 0;
+      encode_work();
+      /* verilator unroll_disable */
+      for (int index = 0; index < PARITY; index++)
+        if (work[K_SYMBOLS + index] != parity_change[status][index])
+          mismatches++;
+    end
+    if (mismatches != 0)
+      fail("the bench's parity change differs from the model's");
+
+    /* verilator unroll_disable */
+    for (int record = 0; record < SWEEP_RECORDS; record++) begin
+      count = sweep[record * SWEEP_STRIDE + 1];
+      expected = sweep[record * SWEEP_STRIDE + 2];
+      /* verilator unroll_disable */
+      for (int error = 0; error < 48; error++) begin
+        positions[error] = error < count ? sweep[record * SWEEP_STRIDE + 3 + error] : 0;
+        values[error] = error < count ? sweep[record * SWEEP_STRIDE + 43 + error] : 0;
+      end
+      error_syndromes(count, positions, values);
+      berlekamp_massey();
+      if (locator_length != expected)
+        fail($sformatf("sweep record %0d: the bench's solver gives L = %0d, the model %0d", record, locator_length, expected));
+      if (record % 41 == 13) begin
+        /* verilator unroll_disable */
+        for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+          work[symbol] = 0;
+        /* verilator unroll_disable */
+        for (int error = 0; error < count; error++)
+          work[positions[error]] = values[error];
+        if (!decode_work())
+          fail($sformatf("sweep record %0d: the bench's decoder fails", record));
+        /* verilator unroll_disable */
+        for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+          if (work[symbol] != 0)
+            mismatches++;
+      end
+    end
+    if (mismatches != 0)
+      fail("the bench's decoder leaves errors");
+  endtask
+
+  // far-end senders: codewords from a systematic encoder, markers, injected errors and a bit slip
+  longint stream_start [LANES];
+  longint words_presented [LANES];
+  realtime word_sampled [LANES][WORD_RING];
+  longint generated [LANES];
+  int marker_spacing_sent [LANES];
+  longint marker_base [LANES];
+  int old_spacing_sent [LANES];
+  longint old_marker_base [LANES];
+  bit traffic_ready = 0;
+
+  logic [9:0] sent [LANES][RING][N_SYMBOLS];
+  longint cw_number [LANES][RING];
+  bit cw_marker [LANES][RING];
+  int cw_length [LANES][RING];
+  int cw_error_count [LANES][RING];
+  int cw_error_position [LANES][RING][MAX_ERRORS];
+  int cw_error_value [LANES][RING][MAX_ERRORS];
+  realtime cw_end [LANES][RING];
+
+  // error plans: 0 none, 1 light random, 2 model sweep, 3 scripted counts, 4 status symbol
+  int error_plan = 0;
+  int sweep_next [LANES];
+  int script_errors [LANES][256];
+  bit script_uncorrectable [LANES][256];
+  int sweep_uncorrectable [LANES];
+
+  // measurement: codewords from the lock marker on produce results
+  bit measuring [LANES];
+  longint measure_from [LANES];
+  longint lock_pending [LANES];
+  realtime lock_uncertain_until [LANES];
+
+  function automatic bit is_marker(int lane, longint number);
+    if (number >= marker_base[lane])
+      return (number - marker_base[lane]) % marker_spacing_sent[lane] == 0;
+    return number >= old_marker_base[lane] && (number - old_marker_base[lane]) % old_spacing_sent[lane] == 0;
+  endfunction
+
+  function automatic longint next_marker_after(int lane, longint number);
+    longint candidate;
+    candidate = number + 1;
+    while (!is_marker(lane, candidate))
+      candidate++;
+    return candidate;
+  endfunction
+
+  function automatic int sent_symbol(int lane, longint symbol);
+    return sent[lane][(symbol / N_SYMBOLS) % RING][symbol % N_SYMBOLS];
+  endfunction
+
+  function automatic bit excluded_position(bit marker, int position);
+    return marker && position < 6;
+  endfunction
+
+  function automatic void add_random_errors(int lane, int slot, bit marker, int count);
+    int position;
+    bit taken;
+    while (cw_error_count[lane][slot] < count) begin
+      position = random_below(lane, N_SYMBOLS);
+      taken = excluded_position(marker, position);
+      /* verilator unroll_disable */
+      for (int error = 0; error < cw_error_count[lane][slot]; error++)
+        if (cw_error_position[lane][slot][error] == position)
+          taken = 1;
+      if (taken)
+        continue;
+      cw_error_position[lane][slot][cw_error_count[lane][slot]] = position;
+      cw_error_value[lane][slot][cw_error_count[lane][slot]] = 1 + random_below(lane, 1023);
+      cw_error_count[lane][slot]++;
+    end
+  endfunction
+
+  function automatic void use_sweep_record(int lane, int slot, int record);
+    int count;
+    count = sweep[record * SWEEP_STRIDE + 1];
+    cw_error_count[lane][slot] = count;
+    /* verilator unroll_disable */
+    for (int error = 0; error < count; error++) begin
+      cw_error_position[lane][slot][error] = sweep[record * SWEEP_STRIDE + 3 + error];
+      cw_error_value[lane][slot][error] = sweep[record * SWEEP_STRIDE + 43 + error];
+    end
+  endfunction
+
+  function automatic void plan_errors(int lane, int slot, longint number, bit marker);
+    longint index;
+    int draw;
+    cw_error_count[lane][slot] = 0;
+    index = number - measure_from[lane];
+    case (error_plan)
+      1: begin
+        draw = random_below(lane, 64);
+        if (draw < 16)
+          add_random_errors(lane, slot, marker, 1 + draw % 4);
+        else if (draw == 16)
+          add_random_errors(lane, slot, marker, 16 + random_below(lane, 8));
+      end
+      2: if (measuring[lane] && index >= 0 && !marker && sweep_next[lane] < 42) begin
+        use_sweep_record(lane, slot, lane * 42 + sweep_next[lane]);
+        sweep_next[lane]++;
+      end
+      3: if (measuring[lane] && index >= 0) begin
+        if (script_uncorrectable[lane][index % 256])
+          use_sweep_record(lane, slot, sweep_uncorrectable[lane]);
+        else
+          add_random_errors(lane, slot, marker, script_errors[lane][index % 256]);
+      end
+      4: if (marker) begin
+        cw_error_position[lane][slot][0] = 6;
+        cw_error_value[lane][slot][0] = 1 + random_below(lane, 1023);
+        cw_error_count[lane][slot] = 1;
+        add_random_errors(lane, slot, marker, 1 + random_below(lane, 3));
+      end else if (random_below(lane, 4) == 0)
+        add_random_errors(lane, slot, marker, 1 + random_below(lane, 4));
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void generate_codeword(int lane);
+    longint number;
+    int slot;
+    bit marker;
+    int positions [0:47];
+    int values [0:47];
+    number = generated[lane];
+    slot = number % RING;
+    marker = is_marker(lane, number);
+    /* verilator unroll_disable */
+    for (int symbol = 0; symbol < K_SYMBOLS; symbol++)
+      work[symbol] = random_below(lane, 1024);
+    if (marker) begin
+      /* verilator unroll_disable */
+      for (int symbol = 0; symbol < 6; symbol++)
+        work[symbol] = (MARKER_PATTERN >> (10 * symbol)) & 'h3FF;
+      work[6] = 0;
+    end
+    encode_work();
+    plan_errors(lane, slot, number, marker);
+    /* verilator unroll_disable */
+    for (int error = 0; error < MAX_ERRORS; error++) begin
+      positions[error] = error < cw_error_count[lane][slot] ? cw_error_position[lane][slot][error] : 0;
+      values[error] = error < cw_error_count[lane][slot] ? cw_error_value[lane][slot][error] : 0;
+    end
+    /* verilator unroll_disable */
+    for (int error = 0; error < cw_error_count[lane][slot]; error++)
+      work[positions[error]] = work[positions[error]] ^ values[error];
+    /* verilator unroll_disable */
+    for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+      sent[lane][slot][symbol] = work[symbol];
+    error_syndromes(cw_error_count[lane][slot], positions, values);
+    berlekamp_massey();
+    cw_length[lane][slot] = locator_length;
+    cw_marker[lane][slot] = marker;
+    cw_number[lane][slot] = number;
+    cw_end[lane][slot] = 0;
+    generated[lane]++;
+  endfunction
+
+  function automatic logic [99:0] build_word(int lane, longint word);
+    longint first_bit;
+    longint first_symbol;
+    logic [109:0] bits;
+    first_bit = stream_start[lane] + 100 * word;
+    first_symbol = first_bit / 10;
+    while ((first_symbol + 10) / N_SYMBOLS >= generated[lane])
+      generate_codeword(lane);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 11; k++)
+      bits[10 * k +: 10] = sent_symbol(lane, first_symbol + k);
+    bits = bits >> (first_bit % 10);
+    return bits[99:0];
+  endfunction
+
+  function automatic longint start_word_of(int lane, longint number);
+    return (5440 * number - stream_start[lane]) / 100;
+  endfunction
+
+  // the aligned words start at this stream symbol, modulo ten
+  function automatic int aligned_grid(int lane);
+    longint first;
+    first = stream_start[lane] + (20 - stream_start[lane] % 20) % 20;
+    return (first / 10) % 10;
+  endfunction
+
+  // expected results, in the order the lane delivers them
+  int results [LANES];
+  realtime result_time [LANES][MAX_RESULTS];
+  int result_length [LANES][MAX_RESULTS];
+  bit result_maybe [LANES][MAX_RESULTS];
+  realtime core_epoch = 0;
+
+  // degraded-SER monitor, as the model runs it
+  int ser_window [LANES];
+  int ser_activate [LANES];
+  int ser_deactivate [LANES];
+  int ser_weight [LANES];
+  int ser_count [LANES];
+  int ser_total [LANES];
+  int ser_last [LANES];
+  bit ser_flag [LANES];
+  bit ser_flag_after [LANES][MAX_RESULTS + 1];
+  int ser_last_after [LANES][MAX_RESULTS + 1];
+  bit ser_checked [LANES];
+  realtime ser_window_end [LANES];
+  int ser_late_cycles = 0;
+
+  function automatic void ser_reset_model(int lane);
+    ser_window[lane] = 0;
+    ser_activate[lane] = 0;
+    ser_deactivate[lane] = 0;
+    ser_weight[lane] = 16;
+    ser_count[lane] = 0;
+    ser_total[lane] = 0;
+    ser_last[lane] = 0;
+    ser_flag[lane] = 0;
+    ser_flag_after[lane][results[lane]] = 0;
+    ser_last_after[lane][results[lane]] = 0;
+  endfunction
+
+  // a window write restarts the window; 0 also clears the flag
+  function automatic void ser_set_window(int lane, int window);
+    ser_window[lane] = window;
+    ser_count[lane] = 0;
+    ser_total[lane] = 0;
+    if (window == 0)
+      ser_flag[lane] = 0;
+    ser_flag_after[lane][results[lane]] = ser_flag[lane];
+    ser_last_after[lane][results[lane]] = ser_last[lane];
+  endfunction
+
+  function automatic void ser_apply(int lane, int length, realtime time_end);
+    if (ser_window[lane] != 0) begin
+      ser_total[lane] += length > CORRECTABLE ? ser_weight[lane] : length;
+      ser_count[lane]++;
+      if (ser_count[lane] >= ser_window[lane]) begin
+        ser_last[lane] = ser_total[lane] & 'hFFFFFF;
+        if (!ser_flag[lane] && ser_total[lane] >= ser_activate[lane])
+          ser_flag[lane] = 1;
+        else if (ser_flag[lane] && ser_total[lane] <= ser_deactivate[lane])
+          ser_flag[lane] = 0;
+        ser_count[lane] = 0;
+        ser_total[lane] = 0;
+        ser_window_end[lane] = time_end;
+      end
+    end
+    ser_flag_after[lane][results[lane] + 1] = ser_flag[lane];
+    ser_last_after[lane][results[lane] + 1] = ser_last[lane];
+  endfunction
+
+  function automatic void codeword_ended(int lane, longint number, realtime time_end);
+    int slot;
+    slot = number % RING;
+    cw_end[lane][slot] = time_end;
+    if (!measuring[lane] || number < measure_from[lane])
+      return;
+    if (number == measure_from[lane])
+      lock_uncertain_until[lane] = time_end + cycles(RESULT_MAX_CYCLES + 20);
+    if (results[lane] >= MAX_RESULTS) begin
+      fail("result list full");
+      return;
+    end
+    ser_apply(lane, cw_length[lane][slot], time_end);
+    result_time[lane][results[lane]] = time_end;
+    result_length[lane][results[lane]] = cw_length[lane][slot];
+    result_maybe[lane][results[lane]] = 0;
+    results[lane]++;
+  endfunction
+
+  // results in flight when a lane's receive reset falls may be dropped
+  function automatic void stop_measuring(int lane);
+    measuring[lane] = 0;
+    lock_pending[lane] = -1;
+    /* verilator unroll_disable */
+    for (int index = results[lane] - 1; index >= 0; index--) begin
+      if (result_time[lane][index] + cycles(RESULT_MAX_CYCLES) < $realtime)
+        break;
+      result_maybe[lane][index] = 1;
+    end
+  endfunction
+
+  // bounds on the results that a register read served between request and acknowledge counts
+  function automatic void result_bounds(int lane, realtime request, realtime acknowledge, output int low, output int high,
+                                         input int bin = -1);
+    low = 0;
+    high = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < results[lane]; index++) begin
+      if (bin >= 0 && (result_length[lane][index] == 0 || (result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index]) != bin))
+        continue;
+      if (result_time[lane][index] + cycles(RESULT_MIN_CYCLES) > core_epoch + cycles(3) && !result_maybe[lane][index]
+          && result_time[lane][index] + cycles(RESULT_MAX_CYCLES) <= request)
+        low++;
+      if (result_time[lane][index] + cycles(RESULT_MAX_CYCLES) > core_epoch
+          && result_time[lane][index] + cycles(RESULT_MIN_CYCLES) <= acknowledge)
+        high++;
+    end
+  endfunction
+
+  // senders
+  longint offered [LANES];
+  bit measuring_rate = 0;
+
+  // one process serves every sender, so that the encoder is not repeated for each lane
+  logic [7:0] rx_clk_before = 0;
+  logic [99:0] next_word [LANES];
+
+  always @(rx_clk) begin : senders
+    longint word;
+    longint first_bit;
+    longint number;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rx_clk[lane] || rx_clk_before[lane])
+        continue;
+      word = words_presented[lane];
+      word_sampled[lane][word % WORD_RING] = $realtime;
+      first_bit = stream_start[lane] + 100 * word;
+      number = (first_bit + 99 - 5439) / 5440;
+      if (first_bit + 99 >= 5439 && 5440 * number + 5439 >= first_bit)
+        codeword_ended(lane, number, $realtime);
+      if (measuring_rate)
+        offered[lane]++;
+      words_presented[lane] = word + 1;
+      next_word[lane] = build_word(lane, word + 1);
+      if (lane == trace_lane)
+        $display("%0.3f rx %0d: word %0d %025h", $realtime, lane, word + 1, next_word[lane]);
+    end
+    rx_clk_before = rx_clk;
+  end
+
+  // each word is driven 200 ps after its clock edge
+  for (genvar lane = 0; lane < LANES; lane++) begin : drive
+    always @(posedge rx_clk[lane]) begin
+      #0.2;
+      rx_data[lane] = next_word[lane];
+    end
+  end
+
+  task automatic start_traffic(int spacing);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      random_state[lane] = 64'h9E3779B97F4A7C15 ^ (64'(lane + 1) * 64'hBF58476D1CE4E5B9) ^ 64'(test_name.len());
+      void'(random_next(lane));
+      marker_spacing_sent[lane] = spacing;
+      old_spacing_sent[lane] = spacing;
+      marker_base[lane] = 0;
+      old_marker_base[lane] = 0;
+      stream_start[lane] = 5440 + random_below(lane, 5440 * spacing);
+      generated[lane] = 0;
+      words_presented[lane] = 0;
+      measuring[lane] = 0;
+      measure_from[lane] = 0;
+      lock_pending[lane] = -1;
+      lock_uncertain_until[lane] = 1.0e9;
+      results[lane] = 0;
+      sweep_next[lane] = 0;
+      sweep_uncorrectable[lane] = lane * 42 + 41;
+      ser_reset_model(lane);
+      rx_data[lane] = build_word(lane, 0);
+    end
+    traffic_ready = 1;
+  endtask
+
+  // observed flags
+  bit flag_seen [LANES];
+  realtime flag_changed [LANES];
+  int result_low_pointer [LANES];
+  int result_high_pointer [LANES];
+  int flag_failures [LANES];
+
+  always @(posedge core_clk) begin : flag_monitor
+    #0.3;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fec_degraded[lane] !== flag_seen[lane]) begin
+        flag_seen[lane] = fec_degraded[lane];
+        flag_changed[lane] = $realtime;
+        if (ser_checked[lane] && fec_degraded[lane] && ser_window_end[lane] > 0) begin
+          if ($realtime - ser_window_end[lane] > cycles(ser_late_cycles))
+            ser_late_cycles = ($realtime - ser_window_end[lane]) / period;
+        end
+      end
+      while (result_low_pointer[lane] < results[lane]
+             && result_time[lane][result_low_pointer[lane]] + cycles(RESULT_MAX_CYCLES + 2) <= $realtime)
+        result_low_pointer[lane]++;
+      while (result_high_pointer[lane] < results[lane]
+             && result_time[lane][result_high_pointer[lane]] + cycles(RESULT_MIN_CYCLES) <= $realtime)
+        result_high_pointer[lane]++;
+      if (ser_checked[lane]) begin : compare
+        bit allowed;
+        allowed = 0;
+        /* verilator unroll_disable */
+        for (int index = result_low_pointer[lane]; index <= result_high_pointer[lane]; index++)
+          if (ser_flag_after[lane][index] == fec_degraded[lane])
+            allowed = 1;
+        if (!allowed)
+          flag_failures[lane]++;
+        if (!allowed && flag_failures[lane] <= 3)
+          fail($sformatf("fec_degraded[%0d] is %b, the model gives %b after %0d to %0d results", lane, fec_degraded[lane],
+                         ser_flag_after[lane][result_high_pointer[lane]], result_low_pointer[lane], result_high_pointer[lane]));
+      end
+    end
+  end
+
+  // transmit checker: every word against the aligned words of its source
+  int tx_source [LANES];
+  int tx_old_source [LANES];
+  realtime map_window_from [LANES];
+  realtime map_window_to [LANES];
+  bit tx_synced [LANES];
+  int tx_synced_source [LANES];
+  longint tx_position [LANES];
+  longint tx_last_position [LANES];
+  int tx_last_source [LANES];
+  longint tx_codeword [LANES];
+  bit tx_whole [LANES];
+  int tx_symbols [LANES][N_SYMBOLS];
+  realtime tx_status_time [LANES];
+  bit tx_status_flag [LANES];
+  bit tx_status_flag_stable [LANES];
+  realtime disrupt_until [LANES];
+  realtime source_disrupt_until [LANES];
+  bit lenient_markers [LANES];
+  bit decode_markers = 0;
+  // capture and port 2, marker window 3, buffer write 1 and fill at most 7, transmit path 6, phase 1
+  int latency_limit = 20;
+  int trace_lane = -1;
+
+  longint tx_delivered [LANES];
+  longint tx_window_delivered [LANES];
+  longint tx_fill [LANES];
+  longint tx_markers [LANES];
+  longint tx_patched_data [LANES];
+  longint tx_clean_markers [LANES];
+  longint tx_decoded_markers [LANES];
+  longint tx_codewords [LANES];
+  longint tx_syncs [LANES];
+  realtime tx_first_data [LANES];
+  realtime tx_last_sync [LANES];
+  int tx_failures [LANES];
+  int latency_max = 0;
+  int latency_min = 1000;
+
+  function automatic void tx_fail(int lane, string message);
+    tx_failures[lane]++;
+    if (tx_failures[lane] <= 4)
+      fail($sformatf("tx lane %0d: %s", lane, message));
+  endfunction
+
+  // while a lane's marker settings are in question any codeword may carry a status, with its parity change
+  function automatic bit patchable(int source, longint symbol);
+    int position;
+    position = symbol % N_SYMBOLS;
+    return (cw_marker[source][(symbol / N_SYMBOLS) % RING] || lenient_markers[source]) && (position == 6 || position >= K_SYMBOLS);
+  endfunction
+
+  function automatic bit is_fill(logic [99:0] word);
+    return word == FILL_WORD;
+  endfunction
+
+  function automatic bit disruption_allowed(int lane, int source);
+    return $realtime < disrupt_until[lane] || $realtime < source_disrupt_until[source];
+  endfunction
+
+  function automatic longint newest_symbol(int source);
+    return (stream_start[source] + 100 * words_presented[source]) / 10 - 1;
+  endfunction
+
+  // the word matches the source at position, except for a status change and its parity change in each codeword
+  function automatic bit word_matches(int source, longint position, logic [99:0] word);
+    int difference;
+    int index;
+    bit [3:0] statuses;
+    if (position < 0 || position + 9 > newest_symbol(source) || position / N_SYMBOLS + RING <= generated[source])
+      return 0;
+    statuses = 4'hF;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++) begin
+      if ((position + k) % N_SYMBOLS == 0) begin
+        if (statuses == 0)
+          return 0;
+        statuses = 4'hF;
+      end
+      difference = word[10 * k +: 10] ^ sent_symbol(source, position + k);
+      if (!patchable(source, position + k)) begin
+        if (difference != 0)
+          return 0;
+        continue;
+      end
+      index = (position + k) % N_SYMBOLS;
+      /* verilator unroll_disable */
+      for (int status = 0; status < 4; status++)
+        if ((index == 6 ? status : parity_change[status][index - K_SYMBOLS]) != difference)
+          statuses[status] = 0;
+    end
+    return statuses != 0;
+  endfunction
+
+  // for a word that is not on the aligned grid, where it is
+  function automatic string off_grid(int source, logic [99:0] word);
+    longint newest;
+    newest = newest_symbol(source) - 9;
+    /* verilator unroll_disable */
+    for (longint position = newest; position > newest - 4000 && position >= 0; position--)
+      if (word_matches(source, position, word))
+        return $sformatf(" (it is at symbol %0d, %0d words back, off the grid by %0d symbols)", position,
+                         (newest - position) / 10, ((position - aligned_grid(source)) % 10 + 10) % 10);
+    return "";
+  endfunction
+
+  function automatic longint find_word(int source, logic [99:0] word, longint after);
+    longint newest;
+    longint position;
+    newest = newest_symbol(source) - 9;
+    position = newest - ((newest - aligned_grid(source)) % 10 + 10) % 10;
+    /* verilator unroll_disable */
+    for (int step = 0; step < 400 && position > after; step++) begin
+      if (word_matches(source, position, word))
+        return position;
+      position -= 10;
+    end
+    return -1;
+  endfunction
+
+  function automatic int status_choices(int lane, int source);
+    int choices;
+    bit lock_known;
+    lock_known = tx_status_time[lane] >= lock_uncertain_until[source] && !lenient_markers[source];
+    choices = 0;
+    /* verilator unroll_disable */
+    for (int status = 0; status < 4; status++) begin
+      if (lock_known && status[1] != 1)
+        continue;
+      if (tx_status_flag_stable[lane] && status[0] != tx_status_flag[lane] && !lenient_markers[source])
+        continue;
+      choices |= 1 << status;
+    end
+    if (lenient_markers[source])
+      choices |= 1;
+    return choices;
+  endfunction
+
+  function automatic void check_codeword(int lane, int source, longint number);
+    int slot;
+    int status;
+    int difference;
+    int choices;
+    slot = number % RING;
+    tx_codewords[lane]++;
+    if (cw_number[source][slot] != number) begin
+      tx_fail(lane, "checker fell behind the sender");
+      return;
+    end
+    if (!cw_marker[source][slot] && !lenient_markers[source])
+      return;
+    if (!cw_marker[source][slot] && tx_symbols[lane][6] != sent[source][slot][6])
+      tx_patched_data[lane]++;
+    tx_markers[lane] += cw_marker[source][slot];
+    status = tx_symbols[lane][6] ^ sent[source][slot][6];
+    choices = status_choices(lane, source);
+    if (status > 3 || !choices[status]) begin
+      tx_fail(lane, $sformatf("marker codeword %0d of lane %0d carries status change %03h, allowed set %b (flag %b, stable %b)",
+                              number, source, status, choices[3:0], tx_status_flag[lane], tx_status_flag_stable[lane]));
+      return;
+    end
+    /* verilator unroll_disable */
+    for (int index = 0; index < PARITY; index++) begin
+      difference = tx_symbols[lane][K_SYMBOLS + index] ^ sent[source][slot][K_SYMBOLS + index];
+      if (difference != parity_change[status][index]) begin
+        tx_fail(lane, $sformatf("marker codeword %0d: parity symbol %0d changed by %03h, status %0d needs %03h",
+                                number, index, difference, status, parity_change[status][index]));
+        return;
+      end
+    end
+    if (cw_error_count[source][slot] == 0 && cw_marker[source][slot]) begin
+      /* verilator unroll_disable */
+      for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+        work[symbol] = tx_symbols[lane][symbol];
+      syndromes_of_work();
+      if (!syndromes_zero())
+        tx_fail(lane, $sformatf("marker codeword %0d has non-zero syndromes after the patch", number));
+      tx_clean_markers[lane]++;
+    end else if (decode_markers && cw_marker[source][slot] && cw_length[source][slot] <= CORRECTABLE) begin
+
+      // the far end corrects the link errors and reads the new status
+      /* verilator unroll_disable */
+      for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
+        work[symbol] = tx_symbols[lane][symbol];
+      if (!decode_work())
+        tx_fail(lane, $sformatf("marker codeword %0d does not decode", number));
+      else begin
+        /* verilator unroll_disable */
+        for (int symbol = 0; symbol < N_SYMBOLS; symbol++) begin
+          difference = sent[source][slot][symbol];
+          /* verilator unroll_disable */
+          for (int error = 0; error < cw_error_count[source][slot]; error++)
+            if (cw_error_position[source][slot][error] == symbol)
+              difference ^= cw_error_value[source][slot][error];
+          if (symbol == 6)
+            difference ^= status;
+          if (symbol >= K_SYMBOLS)
+            difference ^= parity_change[status][symbol - K_SYMBOLS];
+          if (work[symbol] != difference) begin
+            tx_fail(lane, $sformatf("marker codeword %0d decodes to %03h in symbol %0d, expected %03h", number, work[symbol], symbol, difference));
+            break;
+          end
+        end
+        if (work[6] != status)
+          tx_fail(lane, $sformatf("marker codeword %0d: the far end decodes status %03h, inserted %0d", number, work[6], status));
+        tx_decoded_markers[lane]++;
+      end
+    end
+  endfunction
+
+  function automatic void accept_word(int lane, int source, longint position, logic [99:0] word);
+    longint symbol;
+    longint number;
+    int index;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++) begin
+      symbol = position + k;
+      number = symbol / N_SYMBOLS;
+      index = symbol % N_SYMBOLS;
+      if (number != tx_codeword[lane]) begin
+        tx_codeword[lane] = number;
+        tx_whole[lane] = index == 0;
+      end
+      tx_symbols[lane][index] = word[10 * k +: 10];
+      if (word[10 * k +: 10] != sent_symbol(source, symbol) && !tx_whole[lane])
+        tx_fail(lane, $sformatf("symbol %0d of codeword %0d changed by %03h after a restart (status 2 or 3 would change it by %03h or %03h)",
+                                index, number, word[10 * k +: 10] ^ sent_symbol(source, symbol),
+                                index >= K_SYMBOLS ? parity_change[2][index - K_SYMBOLS] : 0,
+                                index >= K_SYMBOLS ? parity_change[3][index - K_SYMBOLS] : 0));
+      if (index == 6) begin
+        tx_status_time[lane] = $realtime;
+        tx_status_flag[lane] = flag_seen[source];
+        tx_status_flag_stable[lane] = $realtime - flag_changed[source] > cycles(24);
+      end
+      if (index == N_SYMBOLS - 1 && tx_whole[lane])
+        check_codeword(lane, source, number);
+    end
+    tx_position[lane] = position + 10;
+    tx_last_position[lane] = position;
+    tx_last_source[lane] = source;
+    tx_delivered[lane]++;
+    if (measuring_rate)
+      tx_window_delivered[lane]++;
+  endfunction
+
+  function automatic void synchronize(int lane, logic [99:0] word);
+    int source;
+    longint position;
+    longint after;
+    longint expected;
+    int latency;
+    source = tx_source[lane];
+    after = tx_last_source[lane] == source ? tx_last_position[lane] : -1;
+    position = find_word(source, word, after);
+    if (lane == trace_lane)
+      $display("%0.3f sync tx %0d at %0d (codeword %0d symbol %0d), newest %0d, after %0d", $realtime, lane, position,
+               position / N_SYMBOLS, position % N_SYMBOLS, newest_symbol(source), after);
+    if (position < 0 && $realtime < map_window_to[lane]) begin
+      source = tx_old_source[lane];
+      after = tx_last_source[lane] == source ? tx_last_position[lane] : -1;
+      position = find_word(source, word, after);
+    end
+    if (position < 0) begin
+      position = find_word(tx_source[lane], word, -1);
+      if (position >= 0)
+        tx_fail(lane, $sformatf("word at symbol %0d of lane %0d again, after %0d", position, tx_source[lane], tx_last_position[lane]));
+      else
+        tx_fail(lane, $sformatf("word %025h is in no recent aligned word of lane %0d%s", word, tx_source[lane],
+                                off_grid(tx_source[lane], word)));
+      return;
+    end
+    if ($realtime < map_window_to[lane] && source == tx_source[lane] && tx_source[lane] != tx_old_source[lane]
+        && $realtime < map_window_from[lane])
+      tx_fail(lane, "the new source appeared before the LANE_MAP write");
+    if (lock_pending[source] >= 0) begin
+      expected = (N_SYMBOLS * lock_pending[source]) - (((N_SYMBOLS * lock_pending[source]) - aligned_grid(source)) % 10 + 10) % 10;
+      if (position != expected)
+        tx_fail(lane, $sformatf("lane %0d starts at symbol %0d, expected the word of lock marker codeword %0d at %0d",
+                                source, position, lock_pending[source], expected));
+      latency = ($realtime - word_sampled[source][((N_SYMBOLS * lock_pending[source] * 10 - stream_start[source]) / 100) % WORD_RING]) / period;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_limit)
+        tx_fail(lane, $sformatf("first word of lane %0d took %0d cycles from phy_rx_data", source, latency));
+      lock_pending[source] = -1;
+    end
+    tx_synced[lane] = 1;
+    tx_synced_source[lane] = source;
+    tx_syncs[lane]++;
+    tx_last_sync[lane] = $realtime;
+    if (tx_first_data[lane] == 0)
+      tx_first_data[lane] = $realtime;
+    tx_codeword[lane] = -1;
+    accept_word(lane, source, position, word);
+  endfunction
+
+  function automatic void check_tx_word(int lane, logic [99:0] word);
+    int source;
+    if (lane == trace_lane) begin : trace
+      logic [99:0] expected;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 10; k++)
+        expected[10 * k +: 10] = sent_symbol(tx_synced_source[lane], tx_position[lane] + k);
+      $display("%0.3f tx %0d: %025h synced %b source %0d position %0d (codeword %0d symbol %0d), difference %025h", $realtime,
+               lane, word, tx_synced[lane], tx_synced_source[lane], tx_position[lane], tx_position[lane] / N_SYMBOLS,
+               tx_position[lane] % N_SYMBOLS, word ^ expected);
+    end
+    if (is_fill(word)) begin
+      tx_fill[lane]++;
+      if (tx_synced[lane]) begin
+        if (!disruption_allowed(lane, tx_synced_source[lane]))
+          tx_fail(lane, $sformatf("fill word after %0d words of lane %0d", tx_delivered[lane], tx_synced_source[lane]));
+        tx_synced[lane] = 0;
+      end
+      return;
+    end
+    if (tx_synced[lane]) begin
+      source = tx_synced_source[lane];
+      if (word_matches(source, tx_position[lane], word) && !($realtime >= map_window_to[lane] && source != tx_source[lane])) begin
+        accept_word(lane, source, tx_position[lane], word);
+        return;
+      end
+      if (!disruption_allowed(lane, source) && !($realtime < map_window_to[lane]))
+        tx_fail(lane, $sformatf("word differs from symbol %0d of lane %0d: %025h", tx_position[lane], source, word));
+      tx_synced[lane] = 0;
+    end
+    synchronize(lane, word);
+  endfunction
+
+  always @(posedge core_clk) begin : transmit
+    #0.3;
+    if (traffic_ready)
+      for (int lane = 0; lane < LANES; lane++)
+        check_tx_word(lane, tx_data[lane]);
+  end
+
+  // register port: four-phase requester and protocol monitor
+  bit      raise_at_once = 0;
+  realtime ack_low_seen = -100;
+  int      accesses = 0;
+
+  // one agent process drives the port, so that its code is not repeated at every call
+  bit      agent_start = 0;
+  bit      agent_write;
+  int      agent_address;
+  int      agent_data;
+  int      agent_read_data;
+  bit      agent_refused;
+  realtime agent_request_time;
+  realtime agent_ack_time;
+
+  task automatic csr_access(input bit write, input int address, input int data, output int read_data,
+                            output bit refused, output realtime request_time, output realtime ack_time);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    agent_start = 1;
+    wait (!agent_start);
+    read_data = agent_read_data;
+    refused = agent_refused;
+    request_time = agent_request_time;
+    ack_time = agent_ack_time;
+  endtask
+
+  always begin : register_agent
+    int waited;
+    wait (agent_start);
+    agent_read_data = 0;
+    agent_refused = 1;
+    if (raise_at_once)
+      raise_at_once = 0;
+    else if ($realtime - ack_low_seen < 0.5)
+      #1;
+    else begin
+      @(posedge reg_clk);
+      #2;
+    end
+    csr_write = agent_write;
+    csr_addr = agent_address;
+    csr_wdata = agent_write ? agent_data : 32'hDEAD0000 | agent_address;
+    csr_req = 1;
+    agent_request_time = $realtime;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #1;
+      waited++;
+    end while (!csr_ack && waited < 400);
+    if (!csr_ack) begin
+      fail($sformatf("no acknowledge for %s of %03h", agent_write ? "a write" : "a read", agent_address));
+      csr_req = 0;
+      agent_ack_time = $realtime;
+      reg_cycles(4);
+    end else begin
+      agent_ack_time = $realtime;
+      agent_read_data = csr_rdata;
+      agent_refused = csr_error;
+      #1;
+      csr_req = 0;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        #1;
+        waited++;
+      end while (csr_ack && waited < 400);
+      if (csr_ack)
+        fail($sformatf("acknowledge of %03h never falls", agent_address));
+      ack_low_seen = $realtime;
+      accesses++;
+    end
+    agent_start = 0;
+  end
+
+  bit      request_at_edge;
+  bit      ack_before = 0;
+  bit      error_before;
+  logic [31:0] data_before;
+  int      protocol_failures = 0;
+  bit      reg_quiet = 0;
+  int      reset_edges = 0;
+  int      released_edges = 1000;
+
+  always @(posedge reg_clk) begin : protocol_monitor
+    request_at_edge = csr_req;
+    #1;
+    if (!reg_rst_n) begin
+      reset_edges++;
+      released_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (released_edges < 1000)
+        released_edges++;
+    end
+    reg_quiet = !reg_rst_n || released_edges <= 2;
+    if (csr_ack && ((!reg_rst_n && reset_edges > 3) || (reg_rst_n && released_edges <= 2)) && first_few(protocol_failures))
+      fail("csr_ack high while the register side is in reset or just after it");
+    if (csr_ack && !ack_before && !request_at_edge && first_few(protocol_failures))
+      fail("csr_ack rose without csr_req");
+    if (!csr_ack && ack_before && request_at_edge && !reg_quiet && first_few(protocol_failures))
+      fail("csr_ack fell while csr_req was high");
+    if (csr_ack && ack_before && (csr_rdata !== data_before || csr_error !== error_before) && first_few(protocol_failures))
+      fail("csr_rdata or csr_error changed while csr_ack was high");
+    if (csr_ack && (csr_error || csr_write) && csr_rdata !== 0 && first_few(protocol_failures))
+      fail($sformatf("csr_rdata is %08h on a write or a refused request", csr_rdata));
+    if ((csr_ack === 1'bx || csr_error === 1'bx) && reg_rst_n && first_few(protocol_failures))
+      fail("csr_ack or csr_error unknown");
+    ack_before = csr_ack;
+    error_before = csr_error;
+    data_before = csr_rdata;
+  end
+
+  // register expectations
+  function automatic int register_mask(int address);
+    int offset;
+    if (address >= 'h100 && address < 'h180) begin
+      offset = address & 'hF;
+      case (offset)
+        0: return 'hFFFF;
+        1: return 'hF;
+        2, 3, 4: return 'hFFFFFF;
+        5: return 'hFF;
+        default: return 0;
+      endcase
+    end
+    case (address)
+      LANE_MAP: return 'hFFFFFF;
+      WATCHDOG: return 'hFFFF;
+      HIST_SLOT_LENGTH: return 'hFFFFFF;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic write_register(int address, int data);
+    int read_data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    csr_access(1, address, data, read_data, refused, request_time, ack_time);
+    if (refused)
+      fail($sformatf("write of %08h to %03h refused", data, address));
+  endtask
+
+  task automatic read_register(int address, output int data, output realtime request_time, output realtime ack_time);
+    bit refused;
+    csr_access(0, address, 0, data, refused, request_time, ack_time);
+    if (refused)
+      fail($sformatf("read of %03h refused", address));
+  endtask
+
+  task automatic expect_register(int address, int expected);
+    int data;
+    realtime request_time;
+    realtime ack_time;
+    read_register(address, data, request_time, ack_time);
+    if (data != expected)
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic expect_refused(bit write, int address);
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    csr_access(write, address, 'h5A5A5A5A, data, refused, request_time, ack_time);
+    if (!refused)
+      fail($sformatf("%s of %03h not refused", write ? "write" : "read", address));
+  endtask
+
+  task automatic expect_count(int lane);
+    int data;
+    int low;
+    int high;
+    realtime request_time;
+    realtime ack_time;
+    read_register(lane_register(CW_COUNT, lane), data, request_time, ack_time);
+    result_bounds(lane, request_time, ack_time, low, high);
+    if (data < low || data > high)
+      fail($sformatf("CW_COUNT of lane %0d is %0d, expected %0d to %0d", lane, data, low, high));
+  endtask
+
+  // with a slot length of 0 every result since the core reset is in slot 0
+  task automatic expect_bin_since_reset(int lane, int bin);
+    int data;
+    int low;
+    int high;
+    realtime request_time;
+    realtime ack_time;
+    read_register(hist_address(lane, 0, bin), data, request_time, ack_time);
+    result_bounds(lane, request_time, ack_time, low, high, bin);
+    if (data < low || data > high)
+      fail($sformatf("lane %0d bin %0d reads %0d since the core reset, expected %0d to %0d", lane, bin, data, low, high));
+  endtask
+
+  task automatic check_status(input bit [7:0] locked_known, input bit [7:0] locked, input bit [7:0] reading_known,
+                              input bit [7:0] reading);
+    int data;
+    realtime request_time;
+    realtime ack_time;
+    bit [7:0] flags_before;
+    flags_before = fec_degraded;
+    read_register(LANE_STATUS, data, request_time, ack_time);
+    if (((data[7:0] ^ locked) & locked_known) != 0)
+      fail($sformatf("LANE_STATUS locked %08b, expected %08b where known (%08b)", data[7:0], locked, locked_known));
+    if (((data[23:16] ^ reading) & reading_known) != 0)
+      fail($sformatf("LANE_STATUS reading %08b, expected %08b where known (%08b)", data[23:16], reading, reading_known));
+    if (flags_before == fec_degraded && data[15:8] != fec_degraded)
+      fail($sformatf("LANE_STATUS degraded %08b, fec_degraded %08b", data[15:8], fec_degraded));
+    if (data[31:24] != 0)
+      fail("LANE_STATUS unused bits set");
+  endtask
+
+  // bring-up: register side, core side, marker settings while the receive sides are still in reset, then each lane
+  int spacing_programmed [LANES];
+  int misses_programmed [LANES];
+
+  task automatic program_markers();
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_register(lane_register(MARKER_SPACING, lane), spacing_programmed[lane]);
+      if (misses_programmed[lane] != 3)
+        write_register(lane_register(LOCK_MISSES, lane), misses_programmed[lane]);
+    end
+  endtask
+
+  task automatic wait_core_ready(realtime released);
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    int tries;
+    tries = 0;
+    do begin
+      csr_access(0, ID, 0, data, refused, request_time, ack_time);
+      tries++;
+    end while (refused && tries < 200);
+    if (refused)
+      fail("the core side never serves requests after its reset");
+    else if (request_time - released < cycles(256))
+      fail($sformatf("a request %0.1f cycles after the core reset was served, before the histograms can be clear",
+                     (request_time - released) / period));
+    else if (data != 'h50434D31)
+      fail($sformatf("ID reads %08h", data));
+  endtask
+
+  task automatic reset_all(int spacing);
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    reg_rst_n = 0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_source[lane] = lane;
+      tx_old_source[lane] = lane;
+      tx_last_source[lane] = -1;
+      tx_codeword[lane] = -1;
+      disrupt_until[lane] = 0;
+      source_disrupt_until[lane] = 0;
+      spacing_programmed[lane] = spacing;
+      misses_programmed[lane] = 3;
+    end
+    start_traffic(spacing);
+    reg_cycles(6);
+  endtask
+
+  // the core side is still in reset, so a request in the first register cycle is refused
+  task automatic release_register_side();
+    @(posedge reg_clk);
+    #2;
+    reg_rst_n = 1;
+    raise_at_once = 1;
+    expect_refused(1, lane_register(MARKER_SPACING, 0));
+  endtask
+
+  task automatic release_core_side();
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    realtime released;
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1;
+    released = $realtime;
+    core_epoch = released;
+    csr_access(0, ID, 0, data, refused, request_time, ack_time);
+    if (!refused)
+      fail("a request in the first cycle after the core reset was served");
+    wait_core_ready(released);
+    program_markers();
+  endtask
+
+  // release a lane's receive reset well away from a marker, so that the lock marker is known
+  function automatic bit release_if_safe(int lane);
+    longint word;
+    longint position;
+    longint previous;
+    longint next;
+    word = words_presented[lane];
+    position = stream_start[lane] + 100 * word;
+    previous = position / 5440;
+    while (!is_marker(lane, previous))
+      previous--;
+    next = next_marker_after(lane, position / 5440);
+    if (word - start_word_of(lane, previous) < 20 || start_word_of(lane, next) - word < 40)
+      return 0;
+    rx_rst_n[lane] = 1;
+    measure_from[lane] = next_marker_after(lane, next);
+    measuring[lane] = 1;
+    lock_pending[lane] = measure_from[lane];
+    lock_uncertain_until[lane] = 1.0e9;
+    source_disrupt_until[lane] = 0;
+    return 1;
+  endfunction
+
+  task automatic release_receive_sides(bit [7:0] lanes);
+    bit [7:0] waiting;
+    waiting = lanes;
+    while (waiting != 0) begin
+      @(posedge core_clk);
+      #0.3;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (waiting[lane] && release_if_safe(lane))
+          waiting[lane] = 0;
+    end
+  endtask
+
+  task automatic release_receive_side(int lane);
+    release_receive_sides(8'h1 << lane);
+  endtask
+
+  task automatic assert_receive_reset(int lane);
+    @(posedge rx_clk[lane]);
+    #0.3;
+    rx_rst_n[lane] = 0;
+    stop_measuring(lane);
+    source_disrupt_until[lane] = 1.0e9;
+  endtask
+
+  task automatic wait_synchronized(bit [7:0] lanes, int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      core_cycles(8);
+      waited += 8;
+      done = 1;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && (!tx_synced[lane] || lock_pending[tx_source[lane]] >= 0))
+          done = 0;
+    end while (!done && waited < limit);
+    if (!done)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && (!tx_synced[lane] || lock_pending[tx_source[lane]] >= 0))
+          fail($sformatf("tx lane %0d carries no data %0d cycles on", lane, limit));
+  endtask
+
+  task automatic bring_up(int spacing);
+    reset_all(spacing);
+    release_register_side();
+    release_core_side();
+  endtask
+
+  task automatic start_lanes();
+    release_receive_sides(8'hFF);
+    wait_synchronized(8'hFF, 3000);
+  endtask
+
+  task automatic configure_ser(int lane, int window, int activate, int deactivate, int weight);
+    write_register(lane_register(SER_ACTIVATE, lane), activate);
+    write_register(lane_register(SER_DEACTIVATE, lane), deactivate);
+    write_register(lane_register(SER_UNCORR_WEIGHT, lane), weight);
+    write_register(lane_register(SER_WINDOW, lane), window);
+    ser_activate[lane] = activate;
+    ser_deactivate[lane] = deactivate;
+    ser_weight[lane] = weight;
+    ser_set_window(lane, window);
+    ser_checked[lane] = 1;
+  endtask
+
+  task automatic expect_last_sum(int lane);
+    int data;
+    int low;
+    int high;
+    bit found;
+    realtime request_time;
+    realtime ack_time;
+    read_register(lane_register(SER_LAST_SUM, lane), data, request_time, ack_time);
+    result_bounds(lane, request_time, ack_time, low, high);
+    found = 0;
+    /* verilator unroll_disable */
+    for (int count = low; count <= high; count++)
+      if (ser_last_after[lane][count] == data)
+        found = 1;
+    if (!found)
+      fail($sformatf("SER_LAST_SUM of lane %0d is %0d, the model gives %0d after %0d to %0d results",
+                     lane, data, ser_last_after[lane][high], low, high));
+  endtask
+
+  task automatic check_register_map();
+    int data;
+    realtime request_time;
+    realtime ack_time;
+    int addresses [0:5] = '{'h008, 'h0FF, 'h108, 'h17F, 'h180, 'h7FF};
+    expect_register(ID, 'h50434D31);
+    write_register(ID, 0);
+    expect_register(ID, 'h50434D31);
+    /* verilator unroll_disable */
+    foreach (addresses[index]) begin
+      expect_refused(0, addresses[index]);
+      expect_refused(1, addresses[index]);
+    end
+    expect_register(HIST_HIGH, 0);
+  endtask
+
+  // a LANE_MAP write: a changed transmit lane may switch between request and acknowledge,
+  // and shows its new source at phy_tx_data three cycles after the crossbar output
+  task automatic write_map(int value);
+    int data;
+    bit refused;
+    bit [7:0] changed;
+    realtime request_time;
+    realtime ack_time;
+    changed = 0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (value[3 * lane +: 3] != tx_source[lane]) begin
+        changed[lane] = 1;
+        tx_old_source[lane] = tx_source[lane];
+        tx_source[lane] = value[3 * lane +: 3];
+        map_window_from[lane] = 1.0e9;
+        map_window_to[lane] = 1.0e9;
+      end
+    fork
+      csr_access(1, LANE_MAP, value, data, refused, request_time, ack_time);
+      begin
+        @(posedge csr_req);
+        /* verilator unroll_disable */
+        for (int lane = 0; lane < LANES; lane++)
+          if (changed[lane])
+            map_window_from[lane] = $realtime;
+      end
+    join
+    if (refused)
+      fail("LANE_MAP write refused");
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (changed[lane])
+        map_window_to[lane] = ack_time + cycles(5);
+  endtask
+
+  function automatic realtime last_first_data();
+    realtime latest;
+    latest = 0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (tx_first_data[lane] > latest)
+        latest = tx_first_data[lane];
+    return latest;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    realtime start;
+    longint delivered;
+    longint offered_total;
+    real percent;
+    error_plan = 1;
+    bring_up(4);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      configure_ser(lane, 16, 12, 6, 20);
+    write_register(HIST_SLOT_LENGTH, 24);
+    start_lanes();
+
+    // measured window, from the first data word of the last lane to start
+    @(posedge core_clk);
+    #0.1;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      offered[lane] = 0;
+      tx_window_delivered[lane] = 0;
+    end
+    measuring_rate = 1;
+    start = $realtime;
+    check_register_map();
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      expect_count(lane);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+    while ($realtime - start < cycles(4000)) begin
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane += 3)
+        expect_last_sum(lane);
+      core_cycles(300);
+    end
+    @(posedge core_clk);
+    #0.1;
+    measuring_rate = 0;
+    delivered = 0;
+    offered_total = 0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      delivered += tx_window_delivered[lane];
+      offered_total += offered[tx_source[lane]];
+    end
+    percent = offered_total == 0 ? 0.0 : 100.0 * delivered / offered_total;
+    $display("FIGURE line_rate_pct %0.3f", percent);
+    $display("words delivered %0d of %0d offered over %0d cycles, from %0.3f ns (the last lane's first data word at %0.3f ns)",
+             delivered, offered_total, ($realtime - start) / period, start, last_first_data());
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      expect_count(lane);
+    expect_register(EB_FLAGS, 0);
+  endtask
+
+  task automatic run_errors();
+    int data;
+    int low;
+    int high;
+    int slot;
+    int bin;
+    bit found;
+    realtime request_time;
+    realtime ack_time;
+    longint expected;
+    error_plan = 2;
+    bring_up(4);
+    write_register(HIST_SLOT_LENGTH, 4);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      configure_ser(lane, 56, 150 + 10 * lane, 40, 7 + lane);
+    start_lanes();
+
+    // 56 measured codewords hold each lane's sweep; then the lane's receive side is held in reset
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (results[lane] < 57)
+        @(posedge core_clk);
+      assert_receive_reset(lane);
+    end
+    core_cycles(RESULT_MAX_CYCLES + 10);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sweep_next[lane] != 42)
+        fail($sformatf("lane %0d sent %0d sweep codewords", lane, sweep_next[lane]));
+      expect_count(lane);
+      expect_last_sum(lane);
+    end
+    read_register(HIST_SLOT, data, request_time, ack_time);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_bounds(lane, request_time, ack_time, low, high);
+      if (data[4 * lane +: 4] != high / 4 % 16 && data[4 * lane +: 4] != low / 4 % 16)
+        fail($sformatf("HIST_SLOT of lane %0d is %0d after %0d to %0d results", lane, data[4 * lane +: 4], low, high));
+    end
+
+    // every sweep codeword's bin in its slot on lanes 0 and 1, a few on the others
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 56; index++) begin
+        if (result_length[lane][index] == 0 || (lane == 1 && index % 2 == 0) || (lane >= 2 && index % 17 != lane))
+          continue;
+        slot = index / 4;
+        bin = result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index];
+        read_register(hist_address(lane, slot, bin), data, request_time, ack_time);
+        expected = 0;
+        /* verilator unroll_disable */
+        for (int other = 4 * slot; other < 4 * slot + 4; other++)
+          if ((result_length[lane][other] > CORRECTABLE ? 0 : result_length[lane][other]) == bin && result_length[lane][other] != 0)
+            expected++;
+        if (data != expected)
+          fail($sformatf("lane %0d slot %0d bin %0d reads %0d, the model gives %0d (codeword %0d has L = %0d)",
+                         lane, slot, bin, data, expected, index, result_length[lane][index]));
+        expect_register(HIST_HIGH, 0);
+      end
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane += 3)
+      for (int slot = 0; slot < 14; slot += 5)
+        expect_register(hist_address(lane, slot, 14 - slot), 0);
+  endtask
+
+  task automatic run_core_reset();
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    realtime released;
+    bit [7:0] all = 8'hFF;
+    error_plan = 1;
+    reset_all(4);
+    /* verilator unroll_disable */
+    for (int lane = 4; lane < LANES; lane++) begin
+      marker_spacing_sent[lane] = 8;
+      old_spacing_sent[lane] = 8;
+      spacing_programmed[lane] = 8;
+    end
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      misses_programmed[lane] = 2;
+    release_register_side();
+    release_core_side();
+    start_lanes();
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+
+      // non-default core settings that the reset returns to their defaults
+      write_map(IDENTITY_MAP ^ 'h7);
+      write_register(WATCHDOG, 300);
+      write_register(HIST_SLOT_LENGTH, 9);
+      configure_ser(2, 3, 1, 0, 5);
+      ser_checked[2] = 0;
+      core_cycles(300 + 150 * round);
+      if (accesses % 2 != round)
+        expect_register(ID, 'h50434D31);
+
+      // reset in mid-traffic, then a request in the first register cycle after it
+      while (result_time[1][results[1] - 1] + cycles(50) > $realtime)
+        @(posedge core_clk);
+      #0.3;
+      core_rst_n = 0;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        disrupt_until[lane] = 1.0e9;
+      core_cycles(4 + 2 * round);
+      #0.3;
+      core_rst_n = 1;
+      released = $realtime;
+      core_epoch = released;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_old_source[lane] = tx_source[lane];
+        tx_source[lane] = lane;
+        map_window_to[lane] = 0;
+        disrupt_until[lane] = released + cycles(4);
+        lock_uncertain_until[lane] = released + cycles(55 + RESULT_MAX_CYCLES + 20);
+        ser_checked[lane] = 0;
+        ser_reset_model(lane);
+      end
+      csr_access(0, LANE_MAP, 0, data, refused, request_time, ack_time);
+      if (!refused)
+        fail("a request in the first cycle after the core reset was served");
+      wait_core_ready(released);
+
+      // the lanes stay locked, so data resumes at once
+      while ($realtime - released < cycles(150))
+        @(posedge core_clk);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (!tx_synced[lane] || tx_last_sync[lane] < released)
+          fail($sformatf("tx lane %0d did not resume within 150 cycles of the core reset", lane));
+      expect_register(LANE_MAP, IDENTITY_MAP);
+      expect_register(WATCHDOG, 1024);
+      expect_register(HIST_SLOT_LENGTH, 0);
+      expect_register(HIST_SLOT, 0);
+      expect_register(lane_register(SER_WINDOW, 2), 0);
+      expect_register(lane_register(SER_UNCORR_WEIGHT, 2), 16);
+      expect_register(lane_register(SER_LAST_SUM, 2), 0);
+      expect_bin_since_reset(1, 1);
+      expect_bin_since_reset(4, 2);
+      expect_register(lane_register(MARKER_SPACING, 5), 8);
+      expect_register(lane_register(LOCK_MISSES, 5), 2);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        expect_count(lane);
+      if (fec_degraded != 0)
+        fail("fec_degraded set after the core reset");
+      core_cycles(100);
+      check_status(all, all, all, all);
+    end
+
+    // a one-cycle core reset while a read is pending ends with csr_error
+    /* verilator unroll_disable */
+    for (int offset = 1; offset < 6; offset += 3) begin
+    fork
+      begin
+        csr_access(0, lane_register(SER_WINDOW, 0), 0, data, refused, request_time, ack_time);
+      end
+      begin
+        @(posedge csr_req);
+        @(posedge reg_clk);
+        core_cycles(offset);
+        #0.3;
+        core_rst_n = 0;
+        /* verilator unroll_disable */
+        for (int lane = 0; lane < LANES; lane++)
+          disrupt_until[lane] = 1.0e9;
+        @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1;
+        released = $realtime;
+        core_epoch = released;
+        /* verilator unroll_disable */
+        for (int lane = 0; lane < LANES; lane++) begin
+          disrupt_until[lane] = released + cycles(4);
+          lock_uncertain_until[lane] = released + cycles(55 + RESULT_MAX_CYCLES + 20);
+        end
+      end
+    join
+    if (!refused)
+      fail("a read pending across a one-cycle core reset was not refused");
+    wait_core_ready(released);
+    core_cycles(150);
+    check_status(all, all, all, all);
+    end
+  endtask
+
+  task automatic run_rx_reset();
+    int lane = 3;
+    bit [7:0] others;
+    error_plan = 1;
+    bring_up(4);
+    write_register(HIST_SLOT_LENGTH, 6);
+    configure_ser(5, 8, 6, 2, 20);
+    start_lanes();
+    others = 8'hFF & ~(8'h1 << lane);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      core_cycles(500);
+      expect_count(lane);
+
+      // assert after a result has crossed and before the next codeword ends, for each toggle parity
+      while (results[lane] % 2 != round)
+        @(posedge rx_clk[lane]);
+      while (result_time[lane][results[lane] - 1] + cycles(48) > $realtime)
+        @(posedge rx_clk[lane]);
+      assert_receive_reset(lane);
+      core_cycles(200);
+      check_status(8'hFF, others, 8'hFF, others);
+      release_receive_side(lane);
+      check_status(8'hFF, others, 8'h00, 8'h00);
+      wait_synchronized(8'hFF, 2000);
+      core_cycles(200);
+      check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+      expect_count(lane);
+      expect_last_sum(5);
+    end
+    expect_register(EB_FLAGS, 0);
+  endtask
+
+  task automatic run_reg_reset();
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    error_plan = 1;
+    bring_up(4);
+    write_register(WATCHDOG, 700);
+    write_register(HIST_SLOT_LENGTH, 10);
+    configure_ser(2, 8, 6, 2, 20);
+    start_lanes();
+    write_map(IDENTITY_MAP ^ ('h7 << 3));
+    ser_checked[2] = 0;
+    core_cycles(300);
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+
+      // one more settings load on lanes 0 to 3, so that their load toggles meet this reset at the other parity
+      if (round == 1)
+        /* verilator unroll_disable */
+        for (int lane = 0; lane < 4; lane++)
+          write_register(lane_register(LOCK_MISSES, lane), 4);
+      if (accesses % 2 != round)
+        expect_register(ID, 'h50434D31);
+
+      // the settings return to their defaults and reach every lane, whose marker handling is then left open
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++) begin
+        lenient_markers[lane] = 1;
+        source_disrupt_until[lane] = 1.0e9;
+      end
+      if (round == 0) begin
+        @(posedge reg_clk);
+        #2;
+        reg_rst_n = 0;
+        reg_cycles(5);
+        #2;
+        reg_rst_n = 1;
+        raise_at_once = 1;
+        expect_register(lane_register(SER_ACTIVATE, 2), 6);
+      end else begin
+        fork
+          csr_access(0, lane_register(SER_DEACTIVATE, 2), 0, data, refused, request_time, ack_time);
+          begin
+            @(posedge csr_req);
+            @(posedge reg_clk);
+            #2;
+            reg_rst_n = 0;
+            reg_cycles(4);
+            #2;
+            reg_rst_n = 1;
+          end
+        join
+        if (refused || data != 2)
+          fail($sformatf("a read pending across a register reset gave %0d, refused %b", data, refused));
+      end
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_register(lane_register(MARKER_SPACING, lane), 1024);
+        expect_register(lane_register(LOCK_MISSES, lane), 3);
+      end
+      expect_register(WATCHDOG, 700);
+      expect_register(HIST_SLOT_LENGTH, 10);
+      expect_register(LANE_MAP, IDENTITY_MAP ^ ('h7 << 3));
+      expect_register(lane_register(SER_WINDOW, 2), 8);
+      program_markers();
+
+      // once every lane has had time to relock, the checks are strict again
+      core_cycles(2200);
+      check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++) begin
+        lenient_markers[lane] = 0;
+        source_disrupt_until[lane] = 0;
+        lock_uncertain_until[lane] = $realtime;
+      end
+      core_cycles(800);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (!tx_synced[lane])
+          fail($sformatf("tx lane %0d carries no data after the register reset", lane));
+    end
+  endtask
+
+  task automatic run_rx_clk_stop();
+    int lane = 6;
+    int data;
+    realtime request_time;
+    realtime ack_time;
+    realtime restarted;
+    void'($value$plusargs("stop_lane=%d", lane));
+    error_plan = 1;
+    bring_up(4);
+    write_register(WATCHDOG, 300);
+    start_lanes();
+    core_cycles(300);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+
+    @(negedge rx_clk[lane]);
+    rx_running[lane] = 0;
+    source_disrupt_until[lane] = 1.0e9;
+    core_cycles(100);
+    check_status(8'hFF, 8'hFF, 8'h00, 8'h00);
+    core_cycles(400);
+    check_status(8'hFF, 8'hFF & ~(8'h1 << lane), 8'hFF, 8'hFF & ~(8'h1 << lane));
+    read_register(EB_FLAGS, data, request_time, ack_time);
+    if (data != (1 << (8 + lane)))
+      fail($sformatf("EB_FLAGS is %04h with lane %0d's rx_clk stopped", data, lane));
+    core_cycles(800);
+
+    rx_restart_ps[lane] = 417;
+    rx_running[lane] = 1;
+    restarted = $realtime;
+    lock_uncertain_until[lane] = restarted + cycles(55 + RESULT_MAX_CYCLES + 20);
+    core_cycles(200);
+    source_disrupt_until[lane] = 0;
+    if (!tx_synced[lane] || tx_last_sync[lane] < restarted)
+      fail("tx lane 6 did not resume within 200 cycles of the restart");
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+    write_register(EB_FLAGS, 'hFFFF);
+    expect_register(EB_FLAGS, 0);
+    core_cycles(1500);
+    expect_register(EB_FLAGS, 0);
+    expect_count(lane);
+  endtask
+
+  task automatic run_ser();
+    int sums [0:11] = '{6, 6, 6, 7, 5, 5, 6, 6, 0, 6, 7, 6};
+    realtime request_time;
+    realtime ack_time;
+    int data;
+    bit refused;
+    error_plan = 3;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256; index++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        script_errors[lane][index] = 0;
+        script_uncorrectable[lane][index] = 0;
+      end
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256; index++) begin
+
+      // equal thresholds: window sums at, above and below them
+      script_errors[0][index] = index % 4 == 2 ? sums[(index / 4) % 12] : 0;
+
+      // hysteresis over windows of three
+      script_errors[1][index] = (index * 7) % 6;
+
+      // an uncorrectable codeword weighs 9 in every other window
+      script_uncorrectable[2][index] = index % 8 == 5;
+      script_errors[2][index] = index % 8 == 1 ? 1 : 0;
+
+      script_errors[3][index] = 1;
+      script_errors[4][index] = index % 5;
+      script_errors[5][index] = index % 8 == 3 ? 12 : (index % 8 == 6 ? 8 - (index / 8) % 3 : 0);
+      script_errors[7][index] = 3;
+    end
+    bring_up(4);
+    configure_ser(0, 4, 6, 6, 16);
+    configure_ser(1, 3, 10, 3, 16);
+    configure_ser(2, 4, 9, 8, 9);
+    configure_ser(3, 2, 1, 0, 16);
+    configure_ser(4, 1, 2, 1, 16);
+    configure_ser(5, 8, 20, 20, 16);
+    configure_ser(6, 5, 0, 0, 16);
+    configure_ser(7, 0, 1, 0, 16);
+    start_lanes();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 5; round++) begin
+      core_cycles(400);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != 3 || round < 2)
+          expect_last_sum(lane);
+      if (round == 2) begin
+
+        // a zero window clears the flag at once and holds it clear
+        if (!fec_degraded[3])
+          fail("lane 3's flag is not set before its window is turned off");
+        ser_checked[3] = 0;
+        write_register(lane_register(SER_WINDOW, 3), 0);
+        core_cycles(4);
+        /* verilator unroll_disable */
+        for (int cycle = 0; cycle < 600; cycle++) begin
+          if (fec_degraded[3])
+            fail("lane 3's flag set with a window of 0");
+          @(posedge core_clk);
+        end
+        write_register(lane_register(SER_WINDOW, 3), 2);
+      end
+    end
+    if (!fec_degraded[3])
+      fail("lane 3's flag is not set again after its window is restored");
+    expect_register(lane_register(SER_WINDOW, 3), 2);
+    expect_register(lane_register(SER_UNCORR_WEIGHT, 2), 9);
+  endtask
+
+  task automatic run_crossbar();
+    longint markers_before [LANES];
+    error_plan = 3;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256; index++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        script_errors[lane][index] = lane == 5 ? 2 : 0;
+        script_uncorrectable[lane][index] = 0;
+      end
+    bring_up(4);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      configure_ser(lane, 2, 1, 0, 16);
+    start_lanes();
+    core_cycles(500);
+    if (fec_degraded != 8'h20)
+      fail($sformatf("fec_degraded is %02h, expected lane 5 alone", fec_degraded));
+
+    // two transmit lanes on one source, then all on one, then back
+    /* verilator unroll_disable */
+    for (int step = 0; step < 3; step++) begin
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        markers_before[lane] = tx_markers[lane];
+      case (step)
+        0: write_map((IDENTITY_MAP & ~('h7 << 6)) | (5 << 6));
+        1: write_map(0);
+        default: write_map(IDENTITY_MAP);
+      endcase
+      expect_register(LANE_MAP, step == 0 ? ((IDENTITY_MAP & ~('h7 << 6)) | (5 << 6)) : (step == 1 ? 0 : IDENTITY_MAP));
+      core_cycles(800);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (tx_markers[lane] < markers_before[lane] + 2 || !tx_synced[lane] || tx_synced_source[lane] != tx_source[lane])
+          fail($sformatf("tx lane %0d is not carrying patched markers of lane %0d after the LANE_MAP change", lane, tx_source[lane]));
+    end
+    expect_register(EB_FLAGS, 0);
+  endtask
+
+  // histogram model, with a length change somewhere in the range of result counts given
+  int hist_length_before;
+  int hist_length_after;
+  int hist_change_low [LANES];
+  int hist_change_high [LANES];
+
+  function automatic longint hist_value(int lane, int slot, int bin, int count, int change, output int current_slot);
+    int length;
+    int in_slot;
+    longint value;
+    length = hist_length_before;
+    current_slot = 0;
+    in_slot = 0;
+    value = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index <= count; index++) begin
+      if (index == change) begin
+        length = hist_length_after;
+        if (length != 0 && in_slot >= length) begin
+          current_slot = (current_slot + 1) % 16;
+          in_slot = 0;
+          if (current_slot == slot)
+            value = 0;
+        end
+      end
+      if (index == count)
+        break;
+      if (result_length[lane][index] != 0 && (result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index]) == bin
+          && current_slot == slot)
+        value++;
+      in_slot++;
+      if (length != 0 && in_slot >= length) begin
+        current_slot = (current_slot + 1) % 16;
+        in_slot = 0;
+        if (current_slot == slot)
+          value = 0;
+      end
+    end
+    return value;
+  endfunction
+
+  int hist_reads = 0;
+  int hist_races = 0;
+
+  task automatic check_hist(int lane, int slot, int bin);
+    int data;
+    int low;
+    int high;
+    int current_slot;
+    bit found;
+    longint first;
+    realtime request_time;
+    realtime ack_time;
+    read_register(hist_address(lane, slot, bin), data, request_time, ack_time);
+    expect_register(HIST_HIGH, 0);
+    result_bounds(lane, request_time, ack_time, low, high);
+    found = 0;
+    /* verilator unroll_disable */
+    for (int change = hist_change_low[lane]; change <= hist_change_high[lane]; change++)
+      for (int count = low; count <= high; count++)
+        if (hist_value(lane, slot, bin, count, change, current_slot) == data)
+          found = 1;
+    first = hist_value(lane, slot, bin, low, hist_change_low[lane], current_slot);
+    if (hist_value(lane, slot, bin, high, hist_change_high[lane], current_slot) != first)
+      hist_races++;
+    hist_reads++;
+    if (!found)
+      fail($sformatf("lane %0d slot %0d bin %0d reads %0d, the model gives %0d after %0d to %0d results",
+                     lane, slot, bin, data, hist_value(lane, slot, bin, high, hist_change_high[lane], current_slot), low, high));
+  endtask
+
+  task automatic check_slots();
+    int data;
+    int low [LANES];
+    int high [LANES];
+    int current_low;
+    int current_high;
+    realtime request_time;
+    realtime ack_time;
+    read_register(HIST_SLOT, data, request_time, ack_time);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_bounds(lane, request_time, ack_time, low[lane], high[lane]);
+      void'(hist_value(lane, 0, 0, low[lane], hist_change_low[lane], current_low));
+      void'(hist_value(lane, 0, 0, high[lane], hist_change_high[lane], current_high));
+      if (data[4 * lane +: 4] != current_low && data[4 * lane +: 4] != current_high)
+        fail($sformatf("HIST_SLOT of lane %0d is %0d, the model gives %0d to %0d after %0d to %0d results",
+                       lane, data[4 * lane +: 4], current_low, current_high, low[lane], high[lane]));
+    end
+  endtask
+
+  task automatic run_hist_race();
+    int current_slot;
+    int low;
+    int high;
+    int lane;
+    realtime request_time;
+    realtime ack_time;
+    int data;
+    bit refused;
+    error_plan = 3;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256; index++)
+      for (int other = 0; other < LANES; other++) begin
+        script_errors[other][index] = 1 + (index + other) % 3;
+        script_uncorrectable[other][index] = 0;
+      end
+    hist_length_before = 3;
+    hist_length_after = 5;
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++) begin
+      hist_change_low[other] = -1;
+      hist_change_high[other] = -1;
+    end
+    bring_up(4);
+    write_register(HIST_SLOT_LENGTH, 3);
+    start_lanes();
+
+    // reads of the current and the next slot race the updates and the slot advance
+    /* verilator unroll_disable */
+    for (int round = 0; round < 26; round++) begin
+      lane = round % LANES;
+      result_bounds(lane, $realtime, $realtime, low, high);
+      void'(hist_value(lane, 0, 0, high, -1, current_slot));
+      check_hist(lane, current_slot, 1 + round % 3);
+      check_hist(lane, (current_slot + 1) % 16, 1 + (round + 1) % 3);
+      if (round % 8 == 7)
+        check_slots();
+    end
+
+    // a shorter slot length takes effect at once where the count is already past it
+    fork
+      csr_access(1, HIST_SLOT_LENGTH, 2, data, refused, request_time, ack_time);
+    join
+    if (refused)
+      fail("HIST_SLOT_LENGTH write refused");
+    hist_length_after = 2;
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++) begin
+      result_bounds(other, request_time, ack_time, low, high);
+      hist_change_low[other] = low;
+      hist_change_high[other] = high;
+    end
+    check_slots();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      lane = (round * 3) % LANES;
+      result_bounds(lane, $realtime, $realtime, low, high);
+      void'(hist_value(lane, 0, 0, high, hist_change_high[lane], current_slot));
+      check_hist(lane, current_slot, 1 + round % 3);
+      check_hist(lane, (current_slot + 15) % 16, 1 + (round + 2) % 3);
+    end
+    check_slots();
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++)
+      expect_count(other);
+  endtask
+
+  task automatic run_settings();
+    int lane;
+    error_plan = 1;
+    reset_all(4);
+    /* verilator unroll_disable */
+    for (int other = 4; other < LANES; other++) begin
+      marker_spacing_sent[other] = 8;
+      old_spacing_sent[other] = 8;
+      spacing_programmed[other] = 8;
+    end
+    release_register_side();
+    release_core_side();
+    start_lanes();
+    core_cycles(400);
+
+    // lane 5: a receive reset after programming keeps the spacing
+    assert_receive_reset(5);
+    core_cycles(20);
+    release_receive_side(5);
+    expect_register(lane_register(MARKER_SPACING, 5), 8);
+    wait_synchronized(8'hFF, 3000);
+
+    // lane 6: new settings written while its receive side is in reset
+    lane = 6;
+    assert_receive_reset(lane);
+    write_register(lane_register(MARKER_SPACING, lane), 4);
+    write_register(lane_register(LOCK_MISSES, lane), 5);
+    spacing_programmed[lane] = 4;
+    old_spacing_sent[lane] = 8;
+    old_marker_base[lane] = marker_base[lane];
+    marker_base[lane] = next_marker_after(lane, generated[lane]);
+    marker_spacing_sent[lane] = 4;
+    core_cycles(40);
+    release_receive_side(lane);
+    expect_register(lane_register(LOCK_MISSES, lane), 5);
+    wait_synchronized(8'hFF, 3000);
+    core_cycles(500);
+
+    // and once more without a write
+    assert_receive_reset(lane);
+    core_cycles(30);
+    release_receive_side(lane);
+    wait_synchronized(8'hFF, 3000);
+    core_cycles(300);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+    expect_register(lane_register(MARKER_SPACING, lane), 4);
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++)
+      expect_count(other);
+  endtask
+
+  task automatic run_status_error();
+    error_plan = 4;
+    decode_markers = 1;
+    bring_up(4);
+    /* verilator unroll_disable */
+    for (int lane = 4; lane < LANES; lane++)
+      configure_ser(lane, 8, 1, 0, 16);
+    start_lanes();
+    core_cycles(3000);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (tx_decoded_markers[lane] < 8)
+        fail($sformatf("tx lane %0d decoded only %0d marker codewords", lane, tx_decoded_markers[lane]));
+    if (fec_degraded != 8'hF0)
+      fail($sformatf("fec_degraded is %02h, expected f0", fec_degraded));
+  endtask
+
+  // sequencer
+  realtime time_limit = 60000;
+
+  initial begin
+    gf_setup();
+    load_cases();
+    check_code();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("trace_lane=%d", trace_lane));
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "rx_reset": run_rx_reset();
+      "reg_reset": run_reg_reset();
+      "rx_clk_stop": run_rx_clk_stop();
+      "ser": run_ser();
+      "crossbar": run_crossbar();
+      "hist_race": run_hist_race();
+      "settings": run_settings();
+      "status_error": run_status_error();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    expect_register(ID, 'h50434D31);
+    expect_refused(0, 'h108 + 16 * (accesses % 8));
+    expect_refused(1, 'h7FF);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("tx lane %0d: %0d words, %0d fill, %0d codewords, %0d markers (%0d with zero syndromes, %0d decoded), %0d syncs",
+               lane, tx_delivered[lane], tx_fill[lane], tx_codewords[lane], tx_markers[lane], tx_clean_markers[lane],
+               tx_decoded_markers[lane], tx_syncs[lane]);
+      if (tx_delivered[lane] == 0 || tx_markers[lane] == 0)
+        fail($sformatf("tx lane %0d checked no marker codeword", lane));
+    end
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (tx_patched_data[lane] != 0)
+        $display("tx lane %0d: %0d codewords without a marker carried a status while the marker settings were reloaded",
+                 lane, tx_patched_data[lane]);
+    $display("first-word latency %0d to %0d cycles from phy_rx_data to phy_tx_data", latency_min, latency_max);
+    $display("degraded flag rose up to %0d cycles after the last symbol of its window", ser_late_cycles);
+    $display("%0d register accesses, %0d histogram reads (%0d racing an update)", accesses, hist_reads, hist_races);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #(time_limit);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+set area_limit 0.08
+
+# The resizer names its hold buffers hold<N>, under the scope of the load
+# they serve (u_rx_port/hold17).
+set hold_name {(^|/)hold[0-9]+$}
+
+# The tree builder's leaf clusters hold a few tens of sinks. A net with more
+# clock pins than this has no tree above it, so hold repair has not run.
+set untreed_fanout 64
+
+set passed 0
+set failed 0
+proc verdict {ok text} {
+  global passed failed
+  puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
+  if {$ok} {
+    incr passed
+  } else {
+    incr failed
+  }
+}
+
+# Tie cells count. Taps, fill and decap carry no logic and are left out, and
+# so are macros and hardened partitions.
+proc logic_cell {master} {
+  expr {![$master isBlock] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}
+}
+
+set databases [expr {[info exists ::env(ODB)] ? $::env(ODB) : ""}]
+if {![llength $databases]} {
+  verdict 0 "no database given (ODB)"
+}
+
+foreach path $databases {
+  if {![file readable $path]} {
+    verdict 0 "$path: no such database"
+    continue
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set level [$block getName]
+  set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+
+  # cell area and hold buffers
+  set area 0.0
+  set hold_area 0.0
+  set holds 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![logic_cell $master]} continue
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $um2}]
+    set area [expr {$area + $cell_area}]
+    if {[regexp $hold_name [$inst getName]]} {
+      incr holds
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+
+  # clock tree
+  set fullest 0
+  set fullest_net ""
+  foreach net [$block getNets] {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr sinks
+      }
+    }
+    if {$sinks > $fullest} {
+      set fullest $sinks
+      set fullest_net [$net getName]
+    }
+  }
+
+  set share [expr {$area > 0 ? $hold_area / $area : 0}]
+  set figure [format "%s hold buffers %.2f%% of cell area (%d cells, %.1f of %.1f um2), under %.0f%%" \
+    $level [expr {100 * $share}] $holds $hold_area $area [expr {100 * $area_limit}]]
+  if {$area == 0} {
+    verdict 0 "$level: the database holds no standard cell"
+  } elseif {$fullest > $untreed_fanout} {
+    verdict 0 "$figure; no clock tree ($fullest_net drives $fullest clock pins), so no hold repair has run yet"
+  } else {
+    verdict [expr {$share < $area_limit}] $figure
+  }
+  odb::dbDatabase_destroy $db
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,56 @@
+# views
+set lefs [list $kit/lef/asap7_tech_1x_201209.lef \
+  $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_libs {SS {} TT {} FF {}}
+
+# floorplan
+# The outline is square and holds the cells and taps at 52% over the core.
+# Die sides are multiples of 0.432 um (x) and 2.16 um (y), so that every
+# track and row of the partition lines up with the top's at any placement on
+# that grid.
+set utilization 0.52
+set core_margin 1.08
+set die_grid {0.432 2.16}
+
+# pins
+# Ports go on the edges in these groups, west to east, evenly spread and
+# alternating between the layers.
+set pin_layers {M3 M5}
+set pin_edges {
+  south {
+    {phy_rx_data[*]}
+    {phy_tx_data[*]}
+  }
+  north {
+    {scan_in[*] scan_out[*] scan_en test_mode scan_clk}
+    {core_rst_n rx_rst_n}
+    {cfg_marker_spacing[*] cfg_lock_misses[*] cfg_load_req cfg_load_ack}
+    {stat_*}
+    {cw_*}
+    {lane_rx_data[*] lane_rx_side[*]}
+    {core_clk rx_clk}
+    {lane_tx_data[*] lane_tx_side[*] lane_tx_restart}
+    {cfg_tx_status[*]}
+  }
+}
+set pin_corner_keepout 2.0
+
+# taps
+set tap_distance 25
+set tap_halo {2 2}
+
+# power grid
+# M1 and M2 rails, M5 straps that are the partition's supply pins
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# placement and routing
+set routing_layers {M2 M5}
+set clock_routing_layers {M4 M5}
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

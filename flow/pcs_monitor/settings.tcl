@@ -1,0 +1,65 @@
+# views
+set lefs [list $kit/lef/asap7_tech_1x_201209.lef \
+  $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $kit/lef/fakeram_256x64.lef \
+  $project/build/flow/pcs_lane/views/pcs_lane.lef]
+set lane_views $project/build/flow/pcs_lane/views
+set macro_libs [list \
+  SS [list $kit/lib/NLDM/fakeram_256x64.lib $lane_views/pcs_lane_ss.lib] \
+  TT [list $kit/lib/NLDM/fakeram_256x64.lib $lane_views/pcs_lane_tt.lib] \
+  FF [list $kit/lib/NLDM/fakeram_256x64.lib $lane_views/pcs_lane_ff.lib]]
+
+# floorplan
+# The lower leg holds the eight partitions in lane order on a south strip,
+# with channels between them and a north strip above. The upper leg covers
+# the western half, and its height brings the whole L to 53%, partitions and
+# SRAMs counted as macros.
+set utilization 0.53
+set core_margin 1.08
+set die_grid {0.432 2.16}
+set lane_channel 8.64
+set lane_side_space 8.64
+set south_strip 10.8
+set north_strip 12.96
+
+# macros
+# SRAM pairs stand mirrored, pins facing a shared logic column, with their
+# north edges on the upper leg's north core edge.
+set sram_column 30.24
+set macro_halo 2.0
+
+# pins
+# South: each lane's PHY ports under its partition, receive under the western
+# half and transmit under the eastern half, with its clock and reset between
+# them; core_clk and core_rst_n under the channel between lanes 3 and 4.
+# Notch: the register port faces the management controller on the upper leg's
+# eastern edge, the flags on the lower leg's northern edge. West: test.
+set horizontal_edge_layers {M3 M5}
+set vertical_edge_layers {M4 M6}
+set notch_east_pins {reg_clk reg_rst_n csr_req csr_write csr_addr[*] csr_wdata[*] csr_ack csr_rdata[*] csr_error}
+set notch_north_pins {fec_degraded[*]}
+# The flags leave with a 518 ps budget, so they stay near the notch corner,
+# close to the SER monitors, rather than spread along the whole edge.
+set flag_pin_span 20.0
+set west_pins {scan_clk scan_en test_mode scan_in[*] scan_out[*]}
+set pin_corner_keepout 2.0
+
+# taps
+set tap_distance 25
+set tap_halo [list $macro_halo $macro_halo]
+
+# power grid
+# M1 and M2 rails and M5 straps as in the partition, then M6 to M9 across
+# everything; the partitions' M5 straps meet the M6 straps.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# placement and routing
+set routing_layers {M2 M7}
+set clock_routing_layers {M4 M7}
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

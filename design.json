@@ -181,8 +181,7 @@
   "flow": {
     "config": "flow/pcs_monitor/config.mk",
     "sdc": [
-      "constraints/pcs_monitor.func.sdc",
-      "constraints/pcs_monitor.shift.sdc"
+      "constraints/pcs_monitor.func.sdc"
     ]
   },
   "goal": {

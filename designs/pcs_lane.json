@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/pcs_lane/config.mk",
     "sdc": [
-      "constraints/pcs_lane.func.sdc",
-      "constraints/pcs_lane.shift.sdc"
+      "constraints/pcs_lane.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Slack
+figures are at SS (0.63 V, 100 C) in functional mode, with 5% derates and
+30 ps of setup uncertainty. Before the clock trees are built, clocks are
+ideal and parasitics are estimated from placement, so the figures judge the
+logic and the placement, not the final timing. Hold, global-route overflow
+and DRC have no figure before the clock tree and routing stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``lane-synth-1``
+     - e1fa1d5
+     - partition synthesis, ``EB_DEPTH`` 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40,413 cells
+   * - ``top-synth-1``
+     - e1fa1d5
+     - top synthesis, partition as a black box
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 43,854 cells
+   * - ``lane-synth-2``
+     - 9ed8dd6
+     - partition synthesis, ``EB_DEPTH`` 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40,080 cells
+   * - ``lane-place-2``
+     - 819b48f
+     - partition detailed placement
+     - +61.9
+     - 0
+     - not yet
+     - not yet
+     - not yet
+     - 5,639 um2, 51.2% of the core
+   * - ``top-place-1``
+     - 819b48f
+     - top detailed placement, first views of the partition
+     - -681.9
+     - -529,213
+     - not yet
+     - not yet
+     - not yet
+     - 
+   * - ``top-place-2``
+     - 819b48f
+     - top detailed placement on the partition's placed views
+     - +46.2
+     - 0
+     - not yet
+     - not yet
+     - not yet
+     - 104,381 um2 with macros
+   * - ``bench-1``
+     - 8336192
+     - ``signoff --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 11 runs pass, ``line_rate_pct`` 100.000
+
+Records of the runs that decided something:
+
+- ``first_synthesis.rst``: cell counts by unit and the choice of ``EB_DEPTH``
+- ``placement.rst``: placed timing of both levels, the critical loops and
+  the long crossbar hops, and the failed first top placement
+
+Layout pictures: ``pcs_lane_placed.png`` and ``pcs_monitor_placed.png``, drawn
+by ``scripts/layout_picture.py`` from ``scripts/layout_dump.tcl``, with cells
+coloured by the unit that holds them and macros in grey.

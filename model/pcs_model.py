@@ -259,6 +259,14 @@ class Histogram:
             bin_index = 0 if length > CORRECTABLE else length
             self.counters[self.slot][bin_index] = (self.counters[self.slot][bin_index] + 1) % (1 << 64)
         self.count += 1
+        self.advance_if_due()
+
+    def set_slot_length(self, slot_length):
+        """A new length applies before the next result, so one at or below the count advances the slot."""
+        self.slot_length = slot_length
+        self.advance_if_due()
+
+    def advance_if_due(self):
         if self.slot_length and self.count >= self.slot_length:
             self.slot = (self.slot + 1) % self.SLOTS
             self.counters[self.slot] = [0] * self.BINS

@@ -137,6 +137,30 @@ class Monitors(unittest.TestCase):
         self.assertEqual(histogram.counters[1][15], 1)
         self.assertEqual(histogram.counters[2][3], 1)
 
+    def test_histogram_shorter_length(self):
+        # two slots of three, then a write of 2 after either the eighth or the ninth result:
+        # the ninth result completes a slot of three, so the later write leaves the lane a slot behind
+        slots = []
+        for change in (8, 9):
+            histogram = model.Histogram(slot_length=3)
+            for index in range(10):
+                if index == change:
+                    histogram.set_slot_length(2)
+                histogram.result(1)
+            slots.append((histogram.slot, histogram.count))
+        self.assertEqual(slots, [(4, 0), (3, 1)])
+
+        histogram = model.Histogram(slot_length=3)
+        histogram.result(1)
+        histogram.set_slot_length(2)
+        self.assertEqual((histogram.slot, histogram.count), (0, 1))
+        histogram.result(1)
+        self.assertEqual((histogram.slot, histogram.count), (1, 0))
+        histogram.set_slot_length(0)
+        for _ in range(5):
+            histogram.result(1)
+        self.assertEqual(histogram.slot, 1)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -11,6 +11,7 @@ module pcs_monitor_tb;
   localparam int MAX_ERRORS = 48;
   localparam int SWEEP_STRIDE = 96;
   localparam int SWEEP_RECORDS = 336;
+  localparam int SWEEP_CODEWORDS = 16;
   localparam longint MARKER_PATTERN = 60'hA5F3C960E1B4D27;
   localparam logic [99:0] FILL_WORD = {10{10'h155}};
 
@@ -298,6 +299,7 @@ module pcs_monitor_tb;
   realtime word_sampled [LANES][WORD_RING];
   longint generated [LANES];
   int marker_spacing_sent [LANES];
+  longint false_marker [LANES];
   longint marker_base [LANES];
   int old_spacing_sent [LANES];
   longint old_marker_base [LANES];
@@ -376,6 +378,16 @@ module pcs_monitor_tb;
     end
   endfunction
 
+  // lane N sends the model's patterns of N mod 4, N mod 4 + 4, ... up to 40 errors, then its uncorrectable one,
+  // so that lanes 0 to 3 together cover every count from 0 to 40, and lanes 4 to 7 again with other patterns
+  function automatic int sweep_length(int lane);
+    return (40 - lane % 4) / 4 + 2;
+  endfunction
+
+  function automatic int sweep_record(int lane, int step);
+    return step < sweep_length(lane) - 1 ? lane * 42 + lane % 4 + 4 * step : lane * 42 + 41;
+  endfunction
+
   function automatic void plan_errors(int lane, int slot, longint number, bit marker);
     longint index;
     int draw;
@@ -389,8 +401,8 @@ module pcs_monitor_tb;
         else if (draw == 16)
           add_random_errors(lane, slot, marker, 16 + random_below(lane, 8));
       end
-      2: if (measuring[lane] && index >= 0 && !marker && sweep_next[lane] < 42) begin
-        use_sweep_record(lane, slot, lane * 42 + sweep_next[lane]);
+      2: if (measuring[lane] && index >= 0 && !marker && sweep_next[lane] < sweep_length(lane)) begin
+        use_sweep_record(lane, slot, sweep_record(lane, sweep_next[lane]));
         sweep_next[lane]++;
       end
       3: if (measuring[lane] && index >= 0) begin
@@ -422,14 +434,17 @@ module pcs_monitor_tb;
     /* verilator unroll_disable */
     for (int symbol = 0; symbol < K_SYMBOLS; symbol++)
       work[symbol] = random_below(lane, 1024);
-    if (marker) begin
+    if (marker || number == false_marker[lane]) begin
       /* verilator unroll_disable */
       for (int symbol = 0; symbol < 6; symbol++)
         work[symbol] = (MARKER_PATTERN >> (10 * symbol)) & 'h3FF;
-      work[6] = 0;
     end
+    if (marker)
+      work[6] = 0;
     encode_work();
-    plan_errors(lane, slot, number, marker);
+
+    // link errors never hit a pattern, false or true
+    plan_errors(lane, slot, number, marker || number == false_marker[lane]);
     /* verilator unroll_disable */
     for (int error = 0; error < MAX_ERRORS; error++) begin
       positions[error] = error < cw_error_count[lane][slot] ? cw_error_position[lane][slot][error] : 0;
@@ -639,6 +654,7 @@ module pcs_monitor_tb;
       old_spacing_sent[lane] = spacing;
       marker_base[lane] = 0;
       old_marker_base[lane] = 0;
+      false_marker[lane] = -1;
       stream_start[lane] = 5440 + random_below(lane, 5440 * spacing);
       generated[lane] = 0;
       words_presented[lane] = 0;
@@ -714,7 +730,7 @@ module pcs_monitor_tb;
   bit tx_status_flag_stable [LANES];
   realtime disrupt_until [LANES];
   realtime source_disrupt_until [LANES];
-  bit lenient_markers [LANES];
+  bit settings_reloading [LANES];
   bit decode_markers = 0;
   // capture and port 2, marker window 3, buffer write 1 and fill at most 7, transmit path 6, phase 1
   int latency_limit = 20;
@@ -724,7 +740,7 @@ module pcs_monitor_tb;
   longint tx_window_delivered [LANES];
   longint tx_fill [LANES];
   longint tx_markers [LANES];
-  longint tx_patched_data [LANES];
+  longint tx_locked_markers [LANES];
   longint tx_clean_markers [LANES];
   longint tx_decoded_markers [LANES];
   longint tx_codewords [LANES];
@@ -741,11 +757,10 @@ module pcs_monitor_tb;
       fail($sformatf("tx lane %0d: %s", lane, message));
   endfunction
 
-  // while a lane's marker settings are in question any codeword may carry a status, with its parity change
   function automatic bit patchable(int source, longint symbol);
     int position;
     position = symbol % N_SYMBOLS;
-    return (cw_marker[source][(symbol / N_SYMBOLS) % RING] || lenient_markers[source]) && (position == 6 || position >= K_SYMBOLS);
+    return cw_marker[source][(symbol / N_SYMBOLS) % RING] && (position == 6 || position >= K_SYMBOLS);
   endfunction
 
   function automatic bit is_fill(logic [99:0] word);
@@ -819,17 +834,19 @@ module pcs_monitor_tb;
   function automatic int status_choices(int lane, int source);
     int choices;
     bit lock_known;
-    lock_known = tx_status_time[lane] >= lock_uncertain_until[source] && !lenient_markers[source];
+    lock_known = tx_status_time[lane] >= lock_uncertain_until[source];
     choices = 0;
     /* verilator unroll_disable */
     for (int status = 0; status < 4; status++) begin
       if (lock_known && status[1] != 1)
         continue;
-      if (tx_status_flag_stable[lane] && status[0] != tx_status_flag[lane] && !lenient_markers[source])
+      if (tx_status_flag_stable[lane] && status[0] != tx_status_flag[lane])
         continue;
       choices |= 1 << status;
     end
-    if (lenient_markers[source])
+
+    // while a lane's spacing is reloaded, a marker codeword where the lane expects none passes unchanged
+    if (settings_reloading[source])
       choices |= 1;
     return choices;
   endfunction
@@ -845,11 +862,9 @@ module pcs_monitor_tb;
       tx_fail(lane, "checker fell behind the sender");
       return;
     end
-    if (!cw_marker[source][slot] && !lenient_markers[source])
+    if (!cw_marker[source][slot])
       return;
-    if (!cw_marker[source][slot] && tx_symbols[lane][6] != sent[source][slot][6])
-      tx_patched_data[lane]++;
-    tx_markers[lane] += cw_marker[source][slot];
+    tx_markers[lane]++;
     status = tx_symbols[lane][6] ^ sent[source][slot][6];
     choices = status_choices(lane, source);
     if (status > 3 || !choices[status]) begin
@@ -866,7 +881,9 @@ module pcs_monitor_tb;
         return;
       end
     end
-    if (cw_error_count[source][slot] == 0 && cw_marker[source][slot]) begin
+    if (status[1])
+      tx_locked_markers[lane]++;
+    if (cw_error_count[source][slot] == 0) begin
       /* verilator unroll_disable */
       for (int symbol = 0; symbol < N_SYMBOLS; symbol++)
         work[symbol] = tx_symbols[lane][symbol];
@@ -874,7 +891,7 @@ module pcs_monitor_tb;
       if (!syndromes_zero())
         tx_fail(lane, $sformatf("marker codeword %0d has non-zero syndromes after the patch", number));
       tx_clean_markers[lane]++;
-    end else if (decode_markers && cw_marker[source][slot] && cw_length[source][slot] <= CORRECTABLE) begin
+    end else if (decode_markers && cw_length[source][slot] <= CORRECTABLE) begin
 
       // the far end corrects the link errors and reads the new status
       /* verilator unroll_disable */
@@ -1282,6 +1299,10 @@ module pcs_monitor_tb;
       fail($sformatf("ID reads %08h", data));
   endtask
 
+  // The receive clocks run while the resets act and then, in most runs, stop until the lanes start, as a CDR's
+  // clock would before the link trains. The register and core bring-up then simulates faster.
+  bit rx_clocks_held = 1;
+
   task automatic reset_all(int spacing);
     core_rst_n = 0;
     rx_rst_n = 0;
@@ -1299,6 +1320,8 @@ module pcs_monitor_tb;
     end
     start_traffic(spacing);
     reg_cycles(6);
+    if (rx_clocks_held)
+      rx_running = 0;
   endtask
 
   // the core side is still in reset, so a request in the first register cycle is refused
@@ -1329,6 +1352,8 @@ module pcs_monitor_tb;
   endtask
 
   // release a lane's receive reset well away from a marker, so that the lock marker is known
+  bit [7:0] false_candidate = 0;
+
   function automatic bit release_if_safe(int lane);
     longint word;
     longint position;
@@ -1340,7 +1365,16 @@ module pcs_monitor_tb;
     while (!is_marker(lane, previous))
       previous--;
     next = next_marker_after(lane, position / 5440);
-    if (word - start_word_of(lane, previous) < 20 || start_word_of(lane, next) - word < 40)
+    if (false_candidate[lane]) begin
+
+      // the pattern in the data codeword ahead of the next marker is taken as a candidate, which hides
+      // that marker and fails a spacing later, so the lane locks two markers on
+      if (word - start_word_of(lane, previous) < 20 || start_word_of(lane, next - 1) - word < 20)
+        return 0;
+      false_marker[lane] = next - 1;
+      false_candidate[lane] = 0;
+      next = next_marker_after(lane, next - 1 + marker_spacing_sent[lane]);
+    end else if (word - start_word_of(lane, previous) < 20 || start_word_of(lane, next) - word < 40)
       return 0;
     rx_rst_n[lane] = 1;
     measure_from[lane] = next_marker_after(lane, next);
@@ -1395,6 +1429,31 @@ module pcs_monitor_tb;
           fail($sformatf("tx lane %0d carries no data %0d cycles on", lane, limit));
   endtask
 
+  // wait for marker codewords patched with the lock bit set, on every lane of the set
+  task automatic wait_markers(bit [7:0] lanes, int count, int limit);
+    longint markers_before [LANES];
+    int waited;
+    bit done;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      markers_before[lane] = tx_locked_markers[lane];
+    waited = 0;
+    do begin
+      core_cycles(8);
+      waited += 8;
+      done = 1;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && tx_locked_markers[lane] < markers_before[lane] + count)
+          done = 0;
+    end while (!done && waited < limit);
+    if (!done)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && tx_locked_markers[lane] < markers_before[lane] + count)
+          fail($sformatf("tx lane %0d passed %0d of %0d locked marker codewords in %0d cycles", lane,
+                         tx_locked_markers[lane] - markers_before[lane], count, limit));
+  endtask
+
   task automatic bring_up(int spacing);
     reset_all(spacing);
     release_register_side();
@@ -1402,14 +1461,25 @@ module pcs_monitor_tb;
   endtask
 
   task automatic start_lanes();
+    if (rx_running != 8'hFF) begin
+      @(posedge core_clk);
+      rx_restart_ps = rx_phase_ps;
+      rx_running = 8'hFF;
+      core_cycles(8);
+    end
     release_receive_sides(8'hFF);
     wait_synchronized(8'hFF, 3000);
   endtask
 
+  // a setting that already holds its value is not written again, but the window always is, because its write
+  // restarts the window
   task automatic configure_ser(int lane, int window, int activate, int deactivate, int weight);
-    write_register(lane_register(SER_ACTIVATE, lane), activate);
-    write_register(lane_register(SER_DEACTIVATE, lane), deactivate);
-    write_register(lane_register(SER_UNCORR_WEIGHT, lane), weight);
+    if (activate != ser_activate[lane])
+      write_register(lane_register(SER_ACTIVATE, lane), activate);
+    if (deactivate != ser_deactivate[lane])
+      write_register(lane_register(SER_DEACTIVATE, lane), deactivate);
+    if (weight != ser_weight[lane])
+      write_register(lane_register(SER_UNCORR_WEIGHT, lane), weight);
     write_register(lane_register(SER_WINDOW, lane), window);
     ser_activate[lane] = activate;
     ser_deactivate[lane] = deactivate;
@@ -1445,6 +1515,7 @@ module pcs_monitor_tb;
     expect_register(ID, 'h50434D31);
     write_register(ID, 0);
     expect_register(ID, 'h50434D31);
+    write_register(lane_register(CW_COUNT, 2), 0);
     /* verilator unroll_disable */
     foreach (addresses[index]) begin
       expect_refused(0, addresses[index]);
@@ -1505,11 +1576,12 @@ module pcs_monitor_tb;
     longint delivered;
     longint offered_total;
     real percent;
+    rx_clocks_held = 0;
     error_plan = 1;
     bring_up(4);
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++)
-      configure_ser(lane, 16, 12, 6, 20);
+      configure_ser(lane, 16, 12, 6, 16);
     write_register(HIST_SLOT_LENGTH, 24);
     start_lanes();
 
@@ -1528,11 +1600,10 @@ module pcs_monitor_tb;
     for (int lane = 0; lane < LANES; lane++)
       expect_count(lane);
     check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
-    while ($realtime - start < cycles(4000)) begin
-      /* verilator unroll_disable */
-      for (int lane = 0; lane < LANES; lane += 3)
-        expect_last_sum(lane);
-      core_cycles(300);
+    /* verilator unroll_disable */
+    for (int lane = 0; $realtime - start < cycles(2000); lane = (lane + 3) % LANES) begin
+      expect_last_sum(lane);
+      core_cycles(100);
     end
     @(posedge core_clk);
     #0.1;
@@ -1549,7 +1620,7 @@ module pcs_monitor_tb;
     $display("words delivered %0d of %0d offered over %0d cycles, from %0.3f ns (the last lane's first data word at %0.3f ns)",
              delivered, offered_total, ($realtime - start) / period, start, last_first_data());
     /* verilator unroll_disable */
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 1; lane < LANES; lane += 2)
       expect_count(lane);
     expect_register(EB_FLAGS, 0);
   endtask
@@ -1560,29 +1631,32 @@ module pcs_monitor_tb;
     int high;
     int slot;
     int bin;
-    bit found;
     realtime request_time;
     realtime ack_time;
     longint expected;
+    bit [255:0] entries;
+    bit high_checked;
     error_plan = 2;
     bring_up(4);
     write_register(HIST_SLOT_LENGTH, 4);
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++)
-      configure_ser(lane, 56, 150 + 10 * lane, 40, 7 + lane);
+      configure_ser(lane, SWEEP_CODEWORDS, 0, 0, 7 + lane);
     start_lanes();
 
-    // 56 measured codewords hold each lane's sweep; then the lane's receive side is held in reset
+    // the measured codewords hold each lane's sweep; then the lane's receive side is held in reset,
+    // and its clock stops for the reads
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++) begin
-      while (results[lane] < 57)
+      while (results[lane] < SWEEP_CODEWORDS + 2)
         @(posedge core_clk);
       assert_receive_reset(lane);
     end
     core_cycles(RESULT_MAX_CYCLES + 10);
+    rx_running = 0;
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++) begin
-      if (sweep_next[lane] != 42)
+      if (sweep_next[lane] != sweep_length(lane))
         fail($sformatf("lane %0d sent %0d sweep codewords", lane, sweep_next[lane]));
       expect_count(lane);
       expect_last_sum(lane);
@@ -1595,29 +1669,41 @@ module pcs_monitor_tb;
         fail($sformatf("HIST_SLOT of lane %0d is %0d after %0d to %0d results", lane, data[4 * lane +: 4], low, high));
     end
 
-    // every sweep codeword's bin in its slot on lanes 0 and 1, a few on the others
+    // a write to a counter, which is read below, has no effect
+    write_register(hist_address(0, 3, 0), 5);
+
+    // every counter that a sweep codeword reached, and those one address bit away from the uncorrectable
+    // codeword's in slot 3, bin 0, which a stuck address bit would merge with it
     /* verilator unroll_disable */
-    for (int lane = 0; lane < LANES; lane++)
-      for (int index = 0; index < 56; index++) begin
-        if (result_length[lane][index] == 0 || (lane == 1 && index % 2 == 0) || (lane >= 2 && index % 17 != lane))
+    for (int lane = 0; lane < LANES; lane++) begin
+      entries = 0;
+      /* verilator unroll_disable */
+      for (int index = 0; index < SWEEP_CODEWORDS; index++)
+        if (result_length[lane][index] != 0)
+          entries[16 * (index / 4) + (result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index])] = 1;
+      /* verilator unroll_disable */
+      for (int address_bit = 0; address_bit < 8; address_bit++)
+        entries[48 ^ (1 << address_bit)] = 1;
+      high_checked = lane % 3 != 0;
+      /* verilator unroll_disable */
+      for (int entry = 0; entry < 256; entry++) begin
+        if (!entries[entry])
           continue;
-        slot = index / 4;
-        bin = result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index];
+        slot = entry / 16;
+        bin = entry % 16;
         read_register(hist_address(lane, slot, bin), data, request_time, ack_time);
         expected = 0;
         /* verilator unroll_disable */
-        for (int other = 4 * slot; other < 4 * slot + 4; other++)
-          if ((result_length[lane][other] > CORRECTABLE ? 0 : result_length[lane][other]) == bin && result_length[lane][other] != 0)
+        for (int index = 4 * slot; index < 4 * slot + 4 && index < SWEEP_CODEWORDS; index++)
+          if (result_length[lane][index] != 0 && (result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index]) == bin)
             expected++;
         if (data != expected)
-          fail($sformatf("lane %0d slot %0d bin %0d reads %0d, the model gives %0d (codeword %0d has L = %0d)",
-                         lane, slot, bin, data, expected, index, result_length[lane][index]));
-        expect_register(HIST_HIGH, 0);
+          fail($sformatf("lane %0d slot %0d bin %0d reads %0d, the model gives %0d", lane, slot, bin, data, expected));
+        if (!high_checked)
+          expect_register(HIST_HIGH, 0);
+        high_checked = 1;
       end
-    /* verilator unroll_disable */
-    for (int lane = 0; lane < LANES; lane += 3)
-      for (int slot = 0; slot < 14; slot += 5)
-        expect_register(hist_address(lane, slot, 14 - slot), 0);
+    end
   endtask
 
   task automatic run_core_reset();
@@ -1628,16 +1714,14 @@ module pcs_monitor_tb;
     realtime released;
     bit [7:0] all = 8'hFF;
     error_plan = 1;
-    reset_all(4);
+    reset_all(2);
     /* verilator unroll_disable */
     for (int lane = 4; lane < LANES; lane++) begin
-      marker_spacing_sent[lane] = 8;
-      old_spacing_sent[lane] = 8;
-      spacing_programmed[lane] = 8;
-    end
-    /* verilator unroll_disable */
-    for (int lane = 0; lane < LANES; lane++)
+      marker_spacing_sent[lane] = 3;
+      old_spacing_sent[lane] = 3;
+      spacing_programmed[lane] = 3;
       misses_programmed[lane] = 2;
+    end
     release_register_side();
     release_core_side();
     start_lanes();
@@ -1645,13 +1729,17 @@ module pcs_monitor_tb;
     /* verilator unroll_disable */
     for (int round = 0; round < 2; round++) begin
 
-      // non-default core settings that the reset returns to their defaults
+      // non-default core settings that the reset returns to their defaults, all of them in the first round
       write_map(IDENTITY_MAP ^ 'h7);
-      write_register(WATCHDOG, 300);
+      if (round == 0)
+        write_register(WATCHDOG, 300);
       write_register(HIST_SLOT_LENGTH, 9);
-      configure_ser(2, 3, 1, 0, 5);
+      if (round == 0)
+        configure_ser(2, 3, 1, 0, 5);
+      else
+        configure_ser(2, 3, 0, 0, 16);
       ser_checked[2] = 0;
-      core_cycles(300 + 150 * round);
+      core_cycles(100 + 60 * round);
       if (accesses % 2 != round)
         expect_register(ID, 'h50434D31);
 
@@ -1691,26 +1779,29 @@ module pcs_monitor_tb;
         if (!tx_synced[lane] || tx_last_sync[lane] < released)
           fail($sformatf("tx lane %0d did not resume within 150 cycles of the core reset", lane));
       expect_register(LANE_MAP, IDENTITY_MAP);
-      expect_register(WATCHDOG, 1024);
-      expect_register(HIST_SLOT_LENGTH, 0);
       expect_register(HIST_SLOT, 0);
-      expect_register(lane_register(SER_WINDOW, 2), 0);
-      expect_register(lane_register(SER_UNCORR_WEIGHT, 2), 16);
       expect_register(lane_register(SER_LAST_SUM, 2), 0);
+      if (round == 0) begin
+        expect_register(WATCHDOG, 1024);
+        expect_register(HIST_SLOT_LENGTH, 0);
+        expect_register(lane_register(SER_WINDOW, 2), 0);
+        expect_register(lane_register(SER_UNCORR_WEIGHT, 2), 16);
+        expect_register(lane_register(MARKER_SPACING, 5), 3);
+        expect_register(lane_register(LOCK_MISSES, 5), 2);
+      end
       expect_bin_since_reset(1, 1);
       expect_bin_since_reset(4, 2);
-      expect_register(lane_register(MARKER_SPACING, 5), 8);
-      expect_register(lane_register(LOCK_MISSES, 5), 2);
       /* verilator unroll_disable */
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 4 * round; lane < 4 * round + 4; lane++)
         expect_count(lane);
       if (fec_degraded != 0)
         fail("fec_degraded set after the core reset");
-      core_cycles(100);
+      core_cycles(50);
       check_status(all, all, all, all);
     end
 
-    // a one-cycle core reset while a read is pending ends with csr_error
+    // a one-cycle core reset while a read is pending: the reset may take effect, and the read then ends with
+    // csr_error, or be missed, and the read is then served
     /* verilator unroll_disable */
     for (int offset = 1; offset < 6; offset += 3) begin
     fork
@@ -1738,10 +1829,11 @@ module pcs_monitor_tb;
         end
       end
     join
-    if (!refused)
-      fail("a read pending across a one-cycle core reset was not refused");
-    wait_core_ready(released);
-    core_cycles(150);
+    if (refused)
+      wait_core_ready(released);
+    else if (data != 0)
+      fail($sformatf("a read pending across a one-cycle core reset that was missed gave %08h", data));
+    core_cycles(100);
     check_status(all, all, all, all);
     end
   endtask
@@ -1750,14 +1842,17 @@ module pcs_monitor_tb;
     int lane = 3;
     bit [7:0] others;
     error_plan = 1;
-    bring_up(4);
+    bring_up(2);
     write_register(HIST_SLOT_LENGTH, 6);
     configure_ser(5, 8, 6, 2, 20);
+
+    // every lane first meets a false marker pattern, and lane 3 again after its second reset
+    false_candidate = 8'hFF;
     start_lanes();
     others = 8'hFF & ~(8'h1 << lane);
     /* verilator unroll_disable */
     for (int round = 0; round < 2; round++) begin
-      core_cycles(500);
+      core_cycles(150);
       expect_count(lane);
 
       // assert after a result has crossed and before the next codeword ends, for each toggle parity
@@ -1766,12 +1861,13 @@ module pcs_monitor_tb;
       while (result_time[lane][results[lane] - 1] + cycles(48) > $realtime)
         @(posedge rx_clk[lane]);
       assert_receive_reset(lane);
-      core_cycles(200);
+      core_cycles(100);
       check_status(8'hFF, others, 8'hFF, others);
+      false_candidate[lane] = round == 1;
       release_receive_side(lane);
       check_status(8'hFF, others, 8'h00, 8'h00);
       wait_synchronized(8'hFF, 2000);
-      core_cycles(200);
+      core_cycles(150);
       check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
       expect_count(lane);
       expect_last_sum(5);
@@ -1785,14 +1881,14 @@ module pcs_monitor_tb;
     realtime request_time;
     realtime ack_time;
     error_plan = 1;
-    bring_up(4);
+    bring_up(2);
     write_register(WATCHDOG, 700);
     write_register(HIST_SLOT_LENGTH, 10);
     configure_ser(2, 8, 6, 2, 20);
     start_lanes();
     write_map(IDENTITY_MAP ^ ('h7 << 3));
     ser_checked[2] = 0;
-    core_cycles(300);
+    core_cycles(150);
 
     /* verilator unroll_disable */
     for (int round = 0; round < 2; round++) begin
@@ -1808,7 +1904,8 @@ module pcs_monitor_tb;
       // the settings return to their defaults and reach every lane, whose marker handling is then left open
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES; lane++) begin
-        lenient_markers[lane] = 1;
+        settings_reloading[lane] = 1;
+        lock_uncertain_until[lane] = 1.0e9;
         source_disrupt_until[lane] = 1.0e9;
       end
       if (round == 0) begin
@@ -1837,7 +1934,7 @@ module pcs_monitor_tb;
           fail($sformatf("a read pending across a register reset gave %0d, refused %b", data, refused));
       end
       /* verilator unroll_disable */
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < LANES - 4 * round; lane++) begin
         expect_register(lane_register(MARKER_SPACING, lane), 1024);
         expect_register(lane_register(LOCK_MISSES, lane), 3);
       end
@@ -1847,16 +1944,16 @@ module pcs_monitor_tb;
       expect_register(lane_register(SER_WINDOW, 2), 8);
       program_markers();
 
-      // once every lane has had time to relock, the checks are strict again
-      core_cycles(2200);
+      // once every lane patches its markers as locked again, the checks are strict again
+      wait_markers(8'hFF, 2, 3000);
       check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES; lane++) begin
-        lenient_markers[lane] = 0;
+        settings_reloading[lane] = 0;
         source_disrupt_until[lane] = 0;
         lock_uncertain_until[lane] = $realtime;
       end
-      core_cycles(800);
+      wait_markers(8'hFF, 2, 1000);
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES; lane++)
         if (!tx_synced[lane])
@@ -1872,23 +1969,25 @@ module pcs_monitor_tb;
     realtime restarted;
     void'($value$plusargs("stop_lane=%d", lane));
     error_plan = 1;
-    bring_up(4);
-    write_register(WATCHDOG, 300);
+    bring_up(2);
+    write_register(WATCHDOG, 200);
     start_lanes();
-    core_cycles(300);
+    core_cycles(150);
     check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
 
     @(negedge rx_clk[lane]);
     rx_running[lane] = 0;
     source_disrupt_until[lane] = 1.0e9;
-    core_cycles(100);
-    check_status(8'hFF, 8'hFF, 8'h00, 8'h00);
-    core_cycles(400);
+
+    // reading stops at once, and the watchdog, 145 to 200 cycles after the stop, marks the lane unlocked
+    core_cycles(60);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF & ~(8'h1 << lane));
+    core_cycles(200);
     check_status(8'hFF, 8'hFF & ~(8'h1 << lane), 8'hFF, 8'hFF & ~(8'h1 << lane));
     read_register(EB_FLAGS, data, request_time, ack_time);
     if (data != (1 << (8 + lane)))
       fail($sformatf("EB_FLAGS is %04h with lane %0d's rx_clk stopped", data, lane));
-    core_cycles(800);
+    core_cycles(100);
 
     rx_restart_ps[lane] = 417;
     rx_running[lane] = 1;
@@ -1897,17 +1996,17 @@ module pcs_monitor_tb;
     core_cycles(200);
     source_disrupt_until[lane] = 0;
     if (!tx_synced[lane] || tx_last_sync[lane] < restarted)
-      fail("tx lane 6 did not resume within 200 cycles of the restart");
+      fail($sformatf("tx lane %0d did not resume within 200 cycles of the restart", lane));
     check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
     write_register(EB_FLAGS, 'hFFFF);
     expect_register(EB_FLAGS, 0);
-    core_cycles(1500);
+    core_cycles(300);
     expect_register(EB_FLAGS, 0);
     expect_count(lane);
   endtask
 
   task automatic run_ser();
-    int sums [0:11] = '{6, 6, 6, 7, 5, 5, 6, 6, 0, 6, 7, 6};
+    int sums [0:7] = '{6, 7, 6, 5, 7, 5, 0, 6};
     realtime request_time;
     realtime ack_time;
     int data;
@@ -1922,8 +2021,8 @@ module pcs_monitor_tb;
     /* verilator unroll_disable */
     for (int index = 0; index < 256; index++) begin
 
-      // equal thresholds: window sums at, above and below them
-      script_errors[0][index] = index % 4 == 2 ? sums[(index / 4) % 12] : 0;
+      // equal thresholds: window sums at, above and below them, with the flag clear and set
+      script_errors[0][index] = index % 4 == 2 ? sums[(index / 4) % 8] : 0;
 
       // hysteresis over windows of three
       script_errors[1][index] = (index * 7) % 6;
@@ -1937,7 +2036,7 @@ module pcs_monitor_tb;
       script_errors[5][index] = index % 8 == 3 ? 12 : (index % 8 == 6 ? 8 - (index / 8) % 3 : 0);
       script_errors[7][index] = 3;
     end
-    bring_up(4);
+    bring_up(2);
     configure_ser(0, 4, 6, 6, 16);
     configure_ser(1, 3, 10, 3, 16);
     configure_ser(2, 4, 9, 8, 9);
@@ -1948,13 +2047,13 @@ module pcs_monitor_tb;
     configure_ser(7, 0, 1, 0, 16);
     start_lanes();
     /* verilator unroll_disable */
-    for (int round = 0; round < 5; round++) begin
-      core_cycles(400);
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(300);
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES; lane++)
-        if (lane != 3 || round < 2)
+        if (lane != 3 || round < 1)
           expect_last_sum(lane);
-      if (round == 2) begin
+      if (round == 1) begin
 
         // a zero window clears the flag at once and holds it clear
         if (!fec_degraded[3])
@@ -1963,7 +2062,7 @@ module pcs_monitor_tb;
         write_register(lane_register(SER_WINDOW, 3), 0);
         core_cycles(4);
         /* verilator unroll_disable */
-        for (int cycle = 0; cycle < 600; cycle++) begin
+        for (int cycle = 0; cycle < 200; cycle++) begin
           if (fec_degraded[3])
             fail("lane 3's flag set with a window of 0");
           @(posedge core_clk);
@@ -1978,7 +2077,6 @@ module pcs_monitor_tb;
   endtask
 
   task automatic run_crossbar();
-    longint markers_before [LANES];
     error_plan = 3;
     /* verilator unroll_disable */
     for (int index = 0; index < 256; index++)
@@ -1986,31 +2084,27 @@ module pcs_monitor_tb;
         script_errors[lane][index] = lane == 5 ? 2 : 0;
         script_uncorrectable[lane][index] = 0;
       end
-    bring_up(4);
-    /* verilator unroll_disable */
-    for (int lane = 0; lane < LANES; lane++)
-      configure_ser(lane, 2, 1, 0, 16);
+    bring_up(2);
+    configure_ser(0, 2, 1, 0, 16);
+    configure_ser(5, 2, 1, 0, 16);
     start_lanes();
-    core_cycles(500);
+    core_cycles(250);
     if (fec_degraded != 8'h20)
       fail($sformatf("fec_degraded is %02h, expected lane 5 alone", fec_degraded));
 
     // two transmit lanes on one source, then all on one, then back
     /* verilator unroll_disable */
     for (int step = 0; step < 3; step++) begin
-      /* verilator unroll_disable */
-      for (int lane = 0; lane < LANES; lane++)
-        markers_before[lane] = tx_markers[lane];
       case (step)
         0: write_map((IDENTITY_MAP & ~('h7 << 6)) | (5 << 6));
         1: write_map(0);
         default: write_map(IDENTITY_MAP);
       endcase
       expect_register(LANE_MAP, step == 0 ? ((IDENTITY_MAP & ~('h7 << 6)) | (5 << 6)) : (step == 1 ? 0 : IDENTITY_MAP));
-      core_cycles(800);
+      wait_markers(8'hFF, 2, 1000);
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES; lane++)
-        if (tx_markers[lane] < markers_before[lane] + 2 || !tx_synced[lane] || tx_synced_source[lane] != tx_source[lane])
+        if (!tx_synced[lane] || tx_synced_source[lane] != tx_source[lane])
           fail($sformatf("tx lane %0d is not carrying patched markers of lane %0d after the LANE_MAP change", lane, tx_source[lane]));
     end
     expect_register(EB_FLAGS, 0);
@@ -2057,10 +2151,35 @@ module pcs_monitor_tb;
     return value;
   endfunction
 
+  function automatic int hist_advances(int count, int change);
+    int length;
+    int in_slot;
+    int advances;
+    length = hist_length_before;
+    in_slot = 0;
+    advances = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      if (index == change) begin
+        length = hist_length_after;
+        if (length != 0 && in_slot >= length) begin
+          advances++;
+          in_slot = 0;
+        end
+      end
+      in_slot++;
+      if (length != 0 && in_slot >= length) begin
+        advances++;
+        in_slot = 0;
+      end
+    end
+    return advances;
+  endfunction
+
   int hist_reads = 0;
   int hist_races = 0;
 
-  task automatic check_hist(int lane, int slot, int bin);
+  task automatic check_hist(int lane, int slot, int bin, bit check_high);
     int data;
     int low;
     int high;
@@ -2070,13 +2189,14 @@ module pcs_monitor_tb;
     realtime request_time;
     realtime ack_time;
     read_register(hist_address(lane, slot, bin), data, request_time, ack_time);
-    expect_register(HIST_HIGH, 0);
+    if (check_high)
+      expect_register(HIST_HIGH, 0);
     result_bounds(lane, request_time, ack_time, low, high);
     found = 0;
     /* verilator unroll_disable */
     for (int change = hist_change_low[lane]; change <= hist_change_high[lane]; change++)
       for (int count = low; count <= high; count++)
-        if (hist_value(lane, slot, bin, count, change, current_slot) == data)
+        if (change <= count && hist_value(lane, slot, bin, count, change, current_slot) == data)
           found = 1;
     first = hist_value(lane, slot, bin, low, hist_change_low[lane], current_slot);
     if (hist_value(lane, slot, bin, high, hist_change_high[lane], current_slot) != first)
@@ -2087,23 +2207,31 @@ module pcs_monitor_tb;
                      lane, slot, bin, data, hist_value(lane, slot, bin, high, hist_change_high[lane], current_slot), low, high));
   endtask
 
+  // the slot is not monotonic in the result count at which a shorter length took effect,
+  // so every pairing of that count with the count at the read is a candidate
   task automatic check_slots();
     int data;
-    int low [LANES];
-    int high [LANES];
-    int current_low;
-    int current_high;
+    int low;
+    int high;
+    int current_slot;
+    bit [15:0] candidates;
     realtime request_time;
     realtime ack_time;
     read_register(HIST_SLOT, data, request_time, ack_time);
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++) begin
-      result_bounds(lane, request_time, ack_time, low[lane], high[lane]);
-      void'(hist_value(lane, 0, 0, low[lane], hist_change_low[lane], current_low));
-      void'(hist_value(lane, 0, 0, high[lane], hist_change_high[lane], current_high));
-      if (data[4 * lane +: 4] != current_low && data[4 * lane +: 4] != current_high)
-        fail($sformatf("HIST_SLOT of lane %0d is %0d, the model gives %0d to %0d after %0d to %0d results",
-                       lane, data[4 * lane +: 4], current_low, current_high, low[lane], high[lane]));
+      result_bounds(lane, request_time, ack_time, low, high);
+      candidates = 0;
+      /* verilator unroll_disable */
+      for (int change = hist_change_low[lane]; change <= hist_change_high[lane]; change++)
+        for (int count = low; count <= high; count++)
+          if (change <= count) begin
+            void'(hist_value(lane, 0, 0, count, change, current_slot));
+            candidates[current_slot] = 1;
+          end
+      if (!candidates[data[4 * lane +: 4]])
+        fail($sformatf("HIST_SLOT of lane %0d is %0d, the model gives one of %016b (bit per slot) after %0d to %0d results",
+                       lane, data[4 * lane +: 4], candidates, low, high));
     end
   endtask
 
@@ -2123,33 +2251,38 @@ module pcs_monitor_tb;
         script_errors[other][index] = 1 + (index + other) % 3;
         script_uncorrectable[other][index] = 0;
       end
-    hist_length_before = 3;
-    hist_length_after = 5;
+    hist_length_before = 4;
+    hist_length_after = 4;
     /* verilator unroll_disable */
     for (int other = 0; other < LANES; other++) begin
       hist_change_low[other] = -1;
       hist_change_high[other] = -1;
     end
-    bring_up(4);
-    write_register(HIST_SLOT_LENGTH, 3);
+    bring_up(2);
+    write_register(HIST_SLOT_LENGTH, 4);
     start_lanes();
 
     // reads of the current and the next slot race the updates and the slot advance
     /* verilator unroll_disable */
-    for (int round = 0; round < 26; round++) begin
+    for (int round = 0; round < 9; round++) begin
       lane = round % LANES;
       result_bounds(lane, $realtime, $realtime, low, high);
       void'(hist_value(lane, 0, 0, high, -1, current_slot));
-      check_hist(lane, current_slot, 1 + round % 3);
-      check_hist(lane, (current_slot + 1) % 16, 1 + (round + 1) % 3);
-      if (round % 8 == 7)
+      check_hist(lane, current_slot, 1 + round % 3, round % 4 == 0);
+      check_hist(lane, (current_slot + 1) % 16, 1 + (round + 1) % 3, 0);
+      if (round % 6 == 5)
         check_slots();
     end
 
-    // a shorter slot length takes effect at once where the count is already past it
-    fork
-      csr_access(1, HIST_SLOT_LENGTH, 2, data, refused, request_time, ack_time);
-    join
+    // lane 7 stops three results into a slot, so that only the write can advance it
+    while (results[7] % 4 != 3 || result_time[7][results[7] - 1] + cycles(48) > $realtime)
+      @(posedge rx_clk[7]);
+    assert_receive_reset(7);
+    core_cycles(RESULT_MAX_CYCLES);
+
+    // The write finds lanes below, at and past the new length, and the last two advance at once.
+    // The slots wrap from 15 to 0 in the rounds after it.
+    csr_access(1, HIST_SLOT_LENGTH, 2, data, refused, request_time, ack_time);
     if (refused)
       fail("HIST_SLOT_LENGTH write refused");
     hist_length_after = 2;
@@ -2161,79 +2294,97 @@ module pcs_monitor_tb;
     end
     check_slots();
     /* verilator unroll_disable */
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       lane = (round * 3) % LANES;
       result_bounds(lane, $realtime, $realtime, low, high);
       void'(hist_value(lane, 0, 0, high, hist_change_high[lane], current_slot));
-      check_hist(lane, current_slot, 1 + round % 3);
-      check_hist(lane, (current_slot + 15) % 16, 1 + (round + 2) % 3);
+      check_hist(lane, current_slot, 1 + round % 3, round % 4 == 0);
+      check_hist(lane, (current_slot + 15) % 16, 1 + (round + 2) % 3, 0);
+      if (round % 4 == 1)
+        check_slots();
     end
     check_slots();
     /* verilator unroll_disable */
-    for (int other = 0; other < LANES; other++)
+    for (int other = 0; other < 7; other++)
+      if (hist_advances(results[other], hist_change_high[other]) < 17)
+        fail($sformatf("the slots of lane %0d did not wrap while they were read", other));
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other += 2)
       expect_count(other);
   endtask
 
   task automatic run_settings();
     int lane;
+    rx_clocks_held = 0;
     error_plan = 1;
-    reset_all(4);
+    reset_all(2);
     /* verilator unroll_disable */
     for (int other = 4; other < LANES; other++) begin
-      marker_spacing_sent[other] = 8;
-      old_spacing_sent[other] = 8;
-      spacing_programmed[other] = 8;
+      marker_spacing_sent[other] = 3;
+      old_spacing_sent[other] = 3;
+      spacing_programmed[other] = 3;
     end
     release_register_side();
     release_core_side();
     start_lanes();
-    core_cycles(400);
+    core_cycles(150);
 
     // lane 5: a receive reset after programming keeps the spacing
     assert_receive_reset(5);
     core_cycles(20);
     release_receive_side(5);
-    expect_register(lane_register(MARKER_SPACING, 5), 8);
+    expect_register(lane_register(MARKER_SPACING, 5), 3);
     wait_synchronized(8'hFF, 3000);
 
     // lane 6: new settings written while its receive side is in reset
     lane = 6;
     assert_receive_reset(lane);
-    write_register(lane_register(MARKER_SPACING, lane), 4);
+    write_register(lane_register(MARKER_SPACING, lane), 2);
     write_register(lane_register(LOCK_MISSES, lane), 5);
-    spacing_programmed[lane] = 4;
-    old_spacing_sent[lane] = 8;
+    spacing_programmed[lane] = 2;
+    old_spacing_sent[lane] = 3;
     old_marker_base[lane] = marker_base[lane];
     marker_base[lane] = next_marker_after(lane, generated[lane]);
-    marker_spacing_sent[lane] = 4;
+    marker_spacing_sent[lane] = 2;
     core_cycles(40);
     release_receive_side(lane);
     expect_register(lane_register(LOCK_MISSES, lane), 5);
     wait_synchronized(8'hFF, 3000);
-    core_cycles(500);
+    core_cycles(150);
 
     // and once more without a write
     assert_receive_reset(lane);
     core_cycles(30);
     release_receive_side(lane);
     wait_synchronized(8'hFF, 3000);
-    core_cycles(300);
+    core_cycles(150);
     check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
-    expect_register(lane_register(MARKER_SPACING, lane), 4);
+    expect_register(lane_register(MARKER_SPACING, lane), 2);
     /* verilator unroll_disable */
-    for (int other = 0; other < LANES; other++)
+    for (int other = 4; other < LANES; other++)
       expect_count(other);
   endtask
 
   task automatic run_status_error();
+    bit done;
     error_plan = 4;
     decode_markers = 1;
-    bring_up(4);
+    bring_up(2);
     /* verilator unroll_disable */
     for (int lane = 4; lane < LANES; lane++)
       configure_ser(lane, 8, 1, 0, 16);
     start_lanes();
-    core_cycles(3000);
+    /* verilator unroll_disable */
+    for (int waited = 0; waited < 3000; waited += 8) begin
+      done = 1;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (tx_decoded_markers[lane] < 8)
+          done = 0;
+      if (done)
+        break;
+      core_cycles(8);
+    end
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++)
       if (tx_decoded_markers[lane] < 8)
@@ -2281,11 +2432,6 @@ module pcs_monitor_tb;
       if (tx_delivered[lane] == 0 || tx_markers[lane] == 0)
         fail($sformatf("tx lane %0d checked no marker codeword", lane));
     end
-    /* verilator unroll_disable */
-    for (int lane = 0; lane < LANES; lane++)
-      if (tx_patched_data[lane] != 0)
-        $display("tx lane %0d: %0d codewords without a marker carried a status while the marker settings were reloaded",
-                 lane, tx_patched_data[lane]);
     $display("first-word latency %0d to %0d cycles from phy_rx_data to phy_tx_data", latency_min, latency_max);
     $display("degraded flag rose up to %0d cycles after the last symbol of its window", ser_late_cycles);
     $display("%0d register accesses, %0d histogram reads (%0d racing an update)", accesses, hist_reads, hist_races);

@@ -6,10 +6,14 @@ NUM_CORES ?= 4
 JOBS ?= 4
 FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: test bench mutants eb-unit model-test flow-ci top-early place views signoff clean
+.PHONY: test function bench mutants eb-unit model-test flow-ci top-early place views signoff clean
 
 # what CI runs on every landing
-test: bench eb-unit model-test flow-ci top-early
+test: function eb-unit model-test flow-ci top-early
+
+# the bench, and mutants drawn over the RTL that it must catch
+function:
+	signoff run signoff/pcs_monitor.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
 
 bench:
 	signoff run signoff/pcs_monitor.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench

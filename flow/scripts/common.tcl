@@ -26,7 +26,7 @@ proc read_libraries {corner} {
 # the chains have not reached yet, scan outputs before stitching included;
 # clock pins held constant count as stopped.
 # Ports named in free lose their case analysis before the check, and a freed
-# scan_en leaves scan enables untimed.
+# scan_en leaves scan enables, the partitions' ones too, untimed.
 proc read_constraints {sdc {free {}}} {
   tee -variable ::sdc_messages [list read_sdc $sdc]
   foreach port $free {
@@ -56,7 +56,7 @@ proc read_constraints {sdc {free {}}} {
         set pin [sta::find_port $name]
       } elseif {[regexp {/(SI|SE)$} $name] && [$pin net] eq "NULL"} {
         continue
-      } elseif {[regexp {/SE$} $name] && "scan_en" in $free} {
+      } elseif {[regexp {/(SE|scan_en)$} $name] && "scan_en" in $free} {
         continue
       }
       if {[llength [find_timing_paths -to $pin]]} continue

@@ -83,6 +83,23 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - 10 of 11 runs pass, ``line_rate_pct`` 100.000
+   * - ``bench-2``
+     - ea01891
+     - ``signoff --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 of 24 items, 11 runs in about 29 s, ``line_rate_pct`` 100
+
+Stage times of the placement runs at four threads, in seconds: partition
+synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
+placement 36; top synthesis 94, scan swap 12, pins 10, grid 342 (most of it
+the supply check), global placement 1,075, detailed placement 54. The top's
+routability-driven global placement did not converge (GPL-0089, 11 to 14% of
+its tiles estimated over capacity), so congestion is the first thing to judge
+at global routing.
 
 Records of the runs that decided something:
 

@@ -36,10 +36,12 @@ it is no sign-off figure.
 | channels between partitions | at most 10 um | 8.64 um | same |
 | static IR drop | 3% per rail (1% partition, 2% top) | not run | |
 | planned cells | partition 26,000, top 17,000 | 40,080 and 43,854 | `lane-synth-2`, `top-synth-1` |
-| line rate | `bench_line_rate_pct` >= 100 | 100.000 | `bench-1`, 8336192 |
+| line rate | `bench_line_rate_pct` >= 100 | 100.000 | `bench-2`, ea01891 |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 6 cycles | specification's latency table, checked by the top bench |
 | elastic buffer, depths 6, 8, 12 | no loss, fill at half depth | 300 of 300 cases | `tests/run_eb_unit.sh`, 8336192 |
-| sign-off | SIGNOFF PASS at every level | not run beyond lock, design, bench and early checks | |
+| testbench | every run passes | 24 of 24 bench items (11 runs) | `bench-2`, ea01891 |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 on the previous bench; open in `signoff/pending` | bench author's run on 8336192 |
+| sign-off | SIGNOFF PASS at every level | not run beyond lock, design, bench, mutants and early checks | |
 
 ## Layout of the repository
 

@@ -40,7 +40,7 @@ it is no sign-off figure.
 | elastic-buffer read to PHY transmit | at most 8 cycles | 6 cycles | specification's latency table, checked by the top bench |
 | elastic buffer, depths 6, 8, 12 | no loss, fill at half depth | 300 of 300 cases | `tests/run_eb_unit.sh`, 8336192 |
 | testbench | every run passes | 24 of 24 bench items (11 runs) | `bench-2`, ea01891 |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 on the previous bench; open in `signoff/pending` | bench author's run on 8336192 |
+| mutants | 26 of 30, 14 of 20 in control logic | passed: 4 survivors of 30, 4 of 20 in control logic | `make test` on a clean clone of b9ecb3c |
 | sign-off | SIGNOFF PASS at every level | not run beyond lock, design, bench, mutants and early checks | |
 
 ## Layout of the repository

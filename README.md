@@ -69,7 +69,7 @@ The test command, which CI runs:
     make test
 
 It runs the testbench and its mutants through `signoff` (lock, design, bench
-and mutants), the
-elastic-buffer unit bench, the model's own tests, the partition's flow through
-global placement with the floorplan and scan check, and the early sign-off
-checks of both levels. `make place` places both levels.
+and mutants), the elastic-buffer unit bench, the model's own tests, the
+partition's flow through global placement with the floorplan and scan check,
+and the early sign-off checks of both levels. `make place` places both
+levels.

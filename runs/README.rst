@@ -84,7 +84,7 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 10 of 11 runs pass, ``line_rate_pct`` 100.000
    * - ``bench-2``
-     - ea01891
+     - 55fdd9d
      - ``signoff --only lock,design,bench``
      - 
      - 

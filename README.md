@@ -36,11 +36,11 @@ it is no sign-off figure.
 | channels between partitions | at most 10 um | 8.64 um | same |
 | static IR drop | 3% per rail (1% partition, 2% top) | not run | |
 | planned cells | partition 26,000, top 17,000 | 40,080 and 43,854 | `lane-synth-2`, `top-synth-1` |
-| line rate | `bench_line_rate_pct` >= 100 | 100.000 | `bench-2`, ea01891 |
+| line rate | `bench_line_rate_pct` >= 100 | 100.000 | `bench-2`, 55fdd9d |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 6 cycles | specification's latency table, checked by the top bench |
 | elastic buffer, depths 6, 8, 12 | no loss, fill at half depth | 300 of 300 cases | `tests/run_eb_unit.sh`, 8336192 |
-| testbench | every run passes | 24 of 24 bench items (11 runs) | `bench-2`, ea01891 |
-| mutants | 26 of 30, 14 of 20 in control logic | passed: 4 survivors of 30, 4 of 20 in control logic | `make test` on a clean clone of b9ecb3c |
+| testbench | every run passes | 24 of 24 bench items (11 runs) | `bench-2`, 55fdd9d |
+| mutants | 26 of 30, 14 of 20 in control logic | passed: 4 survivors of 30, 4 of 20 in control logic | `make test` on a clean clone of 005ad37 |
 | sign-off | SIGNOFF PASS at every level | not run beyond lock, design, bench, mutants and early checks | |
 
 ## Layout of the repository

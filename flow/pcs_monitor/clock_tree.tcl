@@ -238,6 +238,60 @@ proc tree_buffers {net sinks} {
   return $found
 }
 
+# A clock mux is an AO22x2, which drove the roots of the top's two core
+# clock trees 81 um apart at 150 ps of slew (80 ps in the mux and 61 in the
+# first tree buffer, top-route-7). A root buffer beside the mux drives them.
+proc drive_mux_output {name} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set mux [$block findInst $name]
+  set output [$mux findITerm Y]
+  set net [$output getNet]
+  set loads [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_drive]
+  set driven [odb::dbNet_create $block [$net getName]_driven]
+  $driven setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  lassign [$mux getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+}
+
+# Each receive clock drives its partition's pin and its receive clock mux
+# from one root buffer at its port. The tree builder put two buffers and 50
+# um of wire between the port and the partition's pin (about 75 ps there,
+# top-route-7), against a 350 ps target that the partition's own tree takes
+# 295 ps of.
+proc direct_port_clock {port sinks} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set net [[$block findBTerm $port] getNet]
+  set old [tree_buffers $net $sinks]
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach inst $old {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {[$box yMax] / double($micron) + 2.0}]
+  set driven [new_clock_buffer ${port}_root $x $y $net]
+  foreach sink $sinks {
+    $sink connect $driven
+  }
+}
+
 proc build_core_trunk {} {
   global trunk_repeat
   set block [ord::get_db_block]
@@ -275,13 +329,15 @@ proc build_core_trunk {} {
   set port_y [expr {[$box yMax] / double($micron)}]
 
   # up the channel
+  # The first buffer stands at the port, so that the port's driver sees no
+  # long wire (44 ps to the first buffer 60 um up on top-route-7's tree).
   set net $port
-  set y [expr {$port_y + $trunk_repeat}]
-  set index 0
-  while {$y < $strip_y} {
+  set y [expr {$port_y + 2.0}]
+  set segments [expr {max(1, round(($strip_y - $y) / $trunk_repeat))}]
+  set step [expr {($strip_y - $y) / $segments}]
+  for {set index 0} {$index < $segments} {incr index} {
     set net [new_clock_buffer core_trunk_$index $port_x $y $net]
-    set y [expr {$y + $trunk_repeat}]
-    incr index
+    set y [expr {$y + $step}]
   }
   set root_x [expr {([lindex $xs 3] + [lindex $xs 4]) / 2}]
   set root [new_clock_buffer core_trunk_root $root_x $strip_y $net]
@@ -307,6 +363,7 @@ proc build_core_trunk {} {
   }
   set mux_net [new_clock_buffer core_trunk_mux $mux_x $mux_y $net]
   $mux connect $mux_net
+  drive_mux_output u_core_clock_mux/u_mux
 
   # north strip: halves, pairs, taps
   foreach half {0 1} {
@@ -708,6 +765,12 @@ proc after_clock_tree {} {
   global sram_offsets clock_targets delay_chains long_leaf leaf_group
   set delay_chains {}
   build_core_trunk
+  for {set lane 0} {$lane < 8} {incr lane} {
+    direct_port_clock rx_clk_$lane [list [iterm u_lane$lane/rx_clk] \
+      [iterm [format {receive\[%d\].u_rx_clock_mux/u_mux/A1} $lane]]]
+  }
+  global_connect
+  estimate_parasitics -placement
   build_scan_trunk
   balance_scan_clock
   set lane_pins [lmap lane {0 1 2 3 4 5 6 7} {expr {"u_lane$lane/core_clk"}}]

@@ -80,6 +80,25 @@ set raw_resets [get_ports {core_rst_n rx_rst_n_* reg_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
+# scan chain crossings
+# The top's chains pass between core_clk and the receive clocks, and from
+# one receive clock to the next, through lockup latches. Those paths end on
+# scan inputs, which carry data only in shift mode, but the flops' scan
+# input checks hold whatever scan_en is. They are bounded here like the
+# other crossings, so that they stay timed without a single-cycle relation
+# between unrelated clocks.
+set scan_clocks [list [get_clocks core_clk]]
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend scan_clocks [get_clocks rx_clk_$lane]
+}
+foreach from $scan_clocks {
+  foreach to $scan_clocks {
+    if {$from eq $to} continue
+    set_max_delay 941 -ignore_clock_latency -from $from -to $to
+    set_false_path -hold -from $from -to $to
+  }
+}
+
 # scan chain ends
 # scan_in and scan_out carry data only in shift mode, where scan_clk's 10 ns
 # times them. Here they are bounded like asynchronous ports so that the chain

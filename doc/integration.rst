@@ -95,7 +95,9 @@ every output loaded with 4 fF. ``rx_clk_N``, ``core_clk`` and ``reg_clk``
 are asynchronous to each other. Paths between them end on synchronizers or
 on data held by a synchronized toggle, and are bounded at one 941 ps period
 with no hold check. The raw resets are bounded in the same way. In the
-functional mode the scan chain ends are bounded at 2 ns.
+functional mode the scan chain ends are bounded at 2 ns, and the chains'
+lockup crossings between ``core_clk`` and the receive clocks at one period,
+since the scan flops' scan-input checks hold whatever ``scan_en`` is.
 
 The constraint files take each port delay from the mean clock arrival at the
 level's own registers through the sign-off command's SDC helper

@@ -20,6 +20,15 @@ module pcs_monitor_tb;
   localparam int RESULT_MIN_CYCLES = 4;
   localparam int RESULT_MAX_CYCLES = 60;
 
+  // The partition writes an aligned word into its elastic buffer at the fourth rx_clk edge after its rx_port
+  // register takes the word that holds the aligned word's first bit, one edge after the top's receive capture
+  // register, and while the clocks stay locked every read leaves half the depth in the buffer (the
+  // specification, sections Elastic buffer and Synchronized fill).
+  localparam int EB_DEPTH = 6;
+  localparam int EB_WRITE_EDGES = 4;
+  localparam int EB_FILL = EB_DEPTH / 2;
+  localparam int EDGE_RING = 256;
+
   // registers
   localparam int ID = 'h000;
   localparam int LANE_MAP = 'h001;
@@ -318,6 +327,10 @@ module pcs_monitor_tb;
   longint stream_start [LANES];
   longint words_presented [LANES];
   realtime word_sampled [LANES][WORD_RING];
+  longint word_edge [LANES][WORD_RING];
+  longint rx_edges [LANES];
+  realtime rx_edge_time [LANES][EDGE_RING];
+  logic [99:0] captured_word [LANES];
   longint generated [LANES];
   int marker_spacing_sent [LANES];
   longint false_marker [LANES];
@@ -335,15 +348,18 @@ module pcs_monitor_tb;
   int cw_error_value [LANES][RING][MAX_ERRORS];
   realtime cw_end [LANES][RING];
 
-  // error plans: 0 none, 1 light random, 2 model sweep, 3 scripted counts, 4 status symbol
+  // error plans: 0 none, 1 light random, 2 model sweep, 3 scripted counts, 4 status symbol, 5 errors in odd codewords
   int error_plan = 0;
   int sweep_next [LANES];
   int script_errors [LANES][256];
   bit script_uncorrectable [LANES][256];
   int sweep_uncorrectable [LANES];
 
-  // measurement: codewords from the lock marker on produce results
+  // measurement: codewords from the lock marker on produce results, and while timing_checked is set the
+  // bench times each of them at fec_degraded
   bit measuring [LANES];
+  bit timing_checked [LANES];
+  int flag_results [LANES];
   longint measure_from [LANES];
   longint lock_pending [LANES];
   realtime lock_uncertain_until [LANES];
@@ -454,6 +470,12 @@ module pcs_monitor_tb;
         else
           add_random_errors(lane, slot, marker, script_errors[lane][index % 256]);
       end
+      5: if (number % 2 == 1) begin
+        draw = random_below(lane, 64);
+        add_random_errors(lane, slot, marker, draw == 0 ? 16 + random_below(lane, 8) : 1 + draw % 4);
+        if (measuring[lane] && index >= 0 && !marker && index % 32 == 9)
+          use_sweep_record(lane, slot, sweep_uncorrectable[lane]);
+      end
       4: if (marker) begin
         cw_error_position[lane][slot][0] = 6;
         cw_error_value[lane][slot][0] = 1 + random_below(lane, 1023);
@@ -539,6 +561,9 @@ module pcs_monitor_tb;
   realtime result_time [LANES][MAX_RESULTS];
   int result_length [LANES][MAX_RESULTS];
   bit result_maybe [LANES][MAX_RESULTS];
+  longint result_edge [LANES][MAX_RESULTS];
+  int result_solver_edges [LANES][MAX_RESULTS];
+  bit result_marker [LANES][MAX_RESULTS];
   realtime core_epoch = 0;
 
   // degraded-SER monitor, as the model runs it
@@ -599,6 +624,21 @@ module pcs_monitor_tb;
     ser_last_after[lane][results[lane] + 1] = ser_last[lane];
   endfunction
 
+  // rx_clk edges from the rx port register's capture of the word that holds a codeword's last bit to the edge
+  // that registers the codeword's degree, by where the last symbol lies in its aligned word (the specification,
+  // section Key-equation solver)
+  function automatic int solver_edges(int lane, longint number);
+    longint last_symbol;
+    int position;
+    last_symbol = N_SYMBOLS * (number + 1) - 1;
+    position = ((last_symbol - aligned_grid(lane)) % 10 + 10) % 10;
+    if (position == 1 || position == 3)
+      return 36;
+    if (position == 9 && stream_start[lane] % 20 != 0)
+      return 34;
+    return 35;
+  endfunction
+
   function automatic void codeword_ended(int lane, longint number, realtime time_end);
     int slot;
     slot = number % RING;
@@ -616,6 +656,9 @@ module pcs_monitor_tb;
       return;
     end
     ser_apply(lane, cw_length[lane][slot], time_end);
+    result_solver_edges[lane][results[lane]] = solver_edges(lane, number);
+    result_edge[lane][results[lane]] = rx_edges[lane] + 1 + result_solver_edges[lane][results[lane]];
+    result_marker[lane][results[lane]] = cw_marker[lane][slot];
     result_time[lane][results[lane]] = time_end;
     result_length[lane][results[lane]] = cw_length[lane][slot];
     result_maybe[lane][results[lane]] = 0;
@@ -625,6 +668,7 @@ module pcs_monitor_tb;
   // results in flight when a lane's receive reset falls may be dropped
   function automatic void stop_measuring(int lane);
     measuring[lane] = 0;
+    timing_checked[lane] = 0;
     lock_pending[lane] = -1;
     /* verilator unroll_disable */
     for (int index = results[lane] - 1; index >= 0; index--) begin
@@ -670,6 +714,10 @@ module pcs_monitor_tb;
         continue;
       word = words_presented[lane];
       word_sampled[lane][word % WORD_RING] = $realtime;
+      rx_edges[lane]++;
+      rx_edge_time[lane][rx_edges[lane] % EDGE_RING] = $realtime;
+      word_edge[lane][word % WORD_RING] = rx_edges[lane];
+      captured_word[lane] = rx_data[lane];
       first_bit = stream_start[lane] + 100 * word;
       number = (first_bit + 99 - 5439) / 5440;
       if (first_bit + 99 >= 5439 && 5440 * number + 5439 >= first_bit)
@@ -692,6 +740,83 @@ module pcs_monitor_tb;
     end
   end
 
+  function automatic longint rx_edges_before(int lane, realtime limit);
+    longint edge_index;
+    edge_index = rx_edges[lane];
+    while (edge_index > 0 && rx_edge_time[lane][edge_index % EDGE_RING] >= limit)
+      edge_index--;
+    return edge_index;
+  endfunction
+
+  // Exact result timing. A codeword's degree is registered at a fixed rx_clk edge, the result toggle moves at the
+  // next one, the partition registers cw_valid at the third core_clk edge after that, and a window that this
+  // result ends shows on fec_degraded at the fifth core_clk edge after cw_valid (the specification, sections
+  // Key-equation solver, Result crossing and Degraded-SER monitor). So fec_degraded must show the model's flag
+  // after every result whose eighth core_clk edge after its toggle has passed, and after no other, at every edge.
+  localparam int FLAG_EDGES = 8;
+
+  int timing_failures [LANES];
+  int solver_edge_counts [34:36];
+  int eb_fill_counts [0:15];
+
+  function automatic void timing_fail(int lane, string message);
+    timing_failures[lane]++;
+    if (timing_failures[lane] <= 3)
+      fail($sformatf("lane %0d: %s", lane, message));
+  endfunction
+
+  function automatic void check_flag_timing(int lane, realtime edge_time);
+    longint toggle_edge;
+    int index;
+    while (flag_results[lane] < results[lane]) begin
+      index = flag_results[lane];
+      toggle_edge = result_edge[lane][index] + 1;
+      if (rx_edges[lane] < toggle_edge || edge_time - rx_edge_time[lane][toggle_edge % EDGE_RING] < cycles(FLAG_EDGES - 1))
+        break;
+      flag_results[lane]++;
+      solver_edge_counts[result_solver_edges[lane][index]]++;
+    end
+    if (fec_degraded[lane] !== ser_flag_after[lane][flag_results[lane]]) begin
+      index = flag_results[lane] > 0 ? flag_results[lane] - 1 : 0;
+      timing_fail(lane, $sformatf("fec_degraded is %b, the model's flag after %0d results is %b (the last of them has degree %0d, registered %0d rx_clk edges after its last word)",
+                                  fec_degraded[lane], flag_results[lane], ser_flag_after[lane][flag_results[lane]],
+                                  result_length[lane][index], result_solver_edges[lane][index]));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : flag_timing
+    realtime edge_time;
+    #0.3;
+    edge_time = $realtime - 0.3;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (timing_checked[lane] && core_defined)
+        check_flag_timing(lane, edge_time);
+  end
+
+  // The elastic buffer's fill at a read is the number of words written before the reading core_clk edge and not
+  // read at it or earlier (the specification, section Synchronized fill). A word read at edge n is registered on
+  // phy_tx_data at edge n + 5, and an aligned word is written at the fifth rx_clk edge after the top's receive
+  // capture register takes the word that holds its first bit, so the fill is the count of rx_clk edges between.
+  localparam int READ_TO_TX_EDGES = 5;
+
+  function automatic void check_buffer_fill(int lane, int source, longint position);
+    longint word;
+    longint written;
+    longint fill;
+    realtime read_time;
+    word = (10 * position - stream_start[source]) / 100;
+    if (words_presented[source] - word >= WORD_RING)
+      return;
+    read_time = $realtime - 0.3 - cycles(READ_TO_TX_EDGES);
+    written = word_edge[source][word % WORD_RING] + 1 + EB_WRITE_EDGES;
+    fill = rx_edges_before(source, read_time) - written;
+    eb_fill_counts[fill < 0 ? 0 : (fill > 15 ? 15 : fill)]++;
+    if (fill != EB_FILL)
+      timing_fail(source, $sformatf("the elastic buffer held %0d words after reading the word at symbol %0d, sent on tx lane %0d, expected %0d",
+                                    fill, position, lane, EB_FILL));
+  endfunction
+
   task automatic start_traffic(int spacing);
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++) begin
@@ -710,6 +835,10 @@ module pcs_monitor_tb;
       loss_word[lane] = -1;
       loss_seen[lane] = 0;
       stream_start[lane] = 5440 + random_below(lane, 5440 * spacing);
+
+      // lane 0 takes its aligned words at bit 0 of the marker window, the others mostly further on
+      if (lane == 0)
+        stream_start[lane] -= stream_start[lane] % 20;
       generated[lane] = 0;
       words_presented[lane] = 0;
       measuring[lane] = 0;
@@ -717,6 +846,8 @@ module pcs_monitor_tb;
       lock_pending[lane] = -1;
       lock_uncertain_until[lane] = 1.0e9;
       results[lane] = 0;
+      flag_results[lane] = 0;
+      timing_checked[lane] = 0;
       sweep_next[lane] = 0;
       sweep_uncorrectable[lane] = lane * 42 + 41;
       ser_reset_model(lane);
@@ -1009,6 +1140,8 @@ module pcs_monitor_tb;
       if (index == N_SYMBOLS - 1 && tx_whole[lane])
         check_codeword(lane, source, number);
     end
+    if (timing_checked[source])
+      check_buffer_fill(lane, source, position);
     tx_position[lane] = position + 10;
     tx_last_position[lane] = position;
     tx_last_source[lane] = source;
@@ -1679,13 +1812,15 @@ module pcs_monitor_tb;
     longint offered_total;
     real percent;
     rx_clocks_held = 0;
-    error_plan = 1;
+    error_plan = 5;
     bring_up(4);
-    // The model's uncorrectable patterns all have degree 16, so only weights other than 16 let the window sums
-    // show the uncorrectable flag.
+    timing_checked = '{default: 1};
+
+    // A window of one codeword and thresholds of 1 and 0 turn each flag into the last codeword's error state,
+    // and the odd codewords alone carry errors, so every result moves the flag and is timed there.
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++)
-      configure_ser(lane, 16, 12, 6, 6 + lane);
+      configure_ser(lane, 1, 1, 0, 6 + lane);
     write_register(HIST_SLOT_LENGTH, 24);
 
     // results arrive at most 57 cycles apart, so a watchdog of 64 never marks a running lane unlocked
@@ -1746,6 +1881,7 @@ module pcs_monitor_tb;
     bit high_checked;
     error_plan = 2;
     bring_up(4);
+    timing_checked = '{default: 1};
     write_register(HIST_SLOT_LENGTH, 4);
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++)
@@ -2941,8 +3077,16 @@ module pcs_monitor_tb;
                tx_decoded_markers[lane], tx_syncs[lane]);
       if (tx_delivered[lane] == 0 || tx_markers[lane] == 0)
         fail($sformatf("tx lane %0d checked no marker codeword", lane));
+      if (timing_checked[lane] && flag_results[lane] == 0)
+        fail($sformatf("no result of lane %0d was timed at fec_degraded", lane));
     end
     $display("first-word latency %0d to %0d cycles from phy_rx_data to phy_tx_data", latency_min, latency_max);
+    $display("results timed at fec_degraded: %0d, %0d and %0d with the degree 34, 35 and 36 rx_clk edges after the codeword's last word",
+             solver_edge_counts[34], solver_edge_counts[35], solver_edge_counts[36]);
+    /* verilator unroll_disable */
+    for (int fill = 0; fill < 16; fill++)
+      if (eb_fill_counts[fill] != 0)
+        $display("elastic-buffer fill %0d at %0d reads", fill, eb_fill_counts[fill]);
     $display("degraded flag rose up to %0d cycles after the last symbol of its window", ser_late_cycles);
     $display("%0d register accesses, %0d histogram reads (%0d racing an update)", accesses, hist_reads, hist_races);
     if (errors == 0)

@@ -1,6 +1,7 @@
 """Reference model of the PCS monitor-retimer."""
 
 import argparse
+import math
 import random
 from pathlib import Path
 
@@ -271,6 +272,64 @@ class Histogram:
             self.slot = (self.slot + 1) % self.SLOTS
             self.counters[self.slot] = [0] * self.BINS
             self.count = 0
+
+
+def buffer_threshold(depth):
+    """Synchronized fill at which the elastic buffer starts reading."""
+    return depth // 2 - 1
+
+
+def buffer_highest(depth):
+    """Highest synchronized fill at which the elastic buffer reads."""
+    return depth - 3
+
+
+class ElasticBuffer:
+    """Read side of the elastic buffer, counted in words at each core_clk edge.
+
+    Edge n of core_clk is at time n, and word k is written at time phase + k, with 0 < phase < 1. The read side
+    sees S(n) = W(n - 2) - R(n), where W(m) counts the writes that the first synchronizer flop has captured by edge
+    m and R(n) the words read or dropped before edge n. With late set, a write less than window before an edge is
+    captured one edge later, as a synchronizer may do in silicon.
+
+    The fill at a read is the number of words written before the reading edge and not read at it or earlier, so
+    the word read at that edge is not counted.
+    """
+
+    def __init__(self, depth, phase, window=0.0, late=False):
+        self.depth = depth
+        self.phase = phase
+        self.window = window
+        self.late = late
+
+    def written_before(self, time):
+        return max(0, math.ceil(time - self.phase))
+
+    def captured(self, edge):
+        count = self.written_before(edge)
+        if self.late and count and edge - (self.phase + count - 1) < self.window:
+            count -= 1
+        return count
+
+    def reads(self, edges):
+        """(edge, S, fill) of every read over edges 0 to edges - 1, the read side aligned at edge 0."""
+        threshold = buffer_threshold(self.depth)
+        highest = buffer_highest(self.depth)
+        removed = 0
+        reading = False
+        result = []
+        for edge in range(edges):
+            seen = self.captured(edge - 2) if edge >= 2 else 0
+            synchronized = seen - removed
+            lowest = 1 if reading else threshold
+            if lowest <= synchronized <= highest:
+                result.append((edge, synchronized, self.written_before(edge) - removed - 1))
+                removed += 1
+                reading = True
+            elif reading:
+                removed = seen
+                reading = False
+        return result
 
 
 def random_errors(generator, count, excluded=()):

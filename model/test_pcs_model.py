@@ -107,6 +107,40 @@ class Lane(unittest.TestCase):
         self.assertEqual(model.crossbar(0, words), [0] * 8)
 
 
+class ElasticBuffer(unittest.TestCase):
+    PHASES = [index / 40 + 0.0125 for index in range(40)]
+
+    def test_fill_at_every_read_is_half_the_depth(self):
+        for depth in range(6, 13):
+            for phase in self.PHASES:
+                reads = model.ElasticBuffer(depth, phase).reads(200)
+                self.assertGreater(len(reads), 150)
+                self.assertEqual({fill for _, _, fill in reads}, {depth // 2}, (depth, phase))
+
+    def test_fill_is_the_synchronized_fill_plus_one(self):
+        reads = model.ElasticBuffer(8, 0.3).reads(50)
+        self.assertTrue(all(fill == synchronized + 1 for _, synchronized, fill in reads))
+        self.assertEqual(reads[0][1], model.buffer_threshold(8))
+
+    def test_late_capture_adds_one_word(self):
+        for depth in (6, 8, 12):
+            for phase in (0.96, 0.99):
+                reads = model.ElasticBuffer(depth, phase, window=0.05, late=True).reads(100)
+                self.assertEqual({fill for _, _, fill in reads}, {depth // 2 + 1})
+            reads = model.ElasticBuffer(depth, 0.9, window=0.05, late=True).reads(100)
+            self.assertEqual({fill for _, _, fill in reads}, {depth // 2})
+
+    def test_threshold_table(self):
+        # depth: threshold, highest accepted S, fill at the first read, drift accepted below and above
+        table = {6: (2, 3, 3, 1, 1), 7: (2, 4, 3, 1, 2), 8: (3, 5, 4, 2, 2), 9: (3, 6, 4, 2, 3),
+                 10: (4, 7, 5, 3, 3), 11: (4, 8, 5, 3, 4), 12: (5, 9, 6, 4, 4)}
+        for depth, row in table.items():
+            threshold = model.buffer_threshold(depth)
+            highest = model.buffer_highest(depth)
+            fill = model.ElasticBuffer(depth, 0.5).reads(20)[0][2]
+            self.assertEqual((threshold, highest, fill, threshold - 1, highest - threshold), row)
+
+
 class Monitors(unittest.TestCase):
     def test_ser_equal_thresholds(self):
         monitor = model.SerMonitor(window=2, activate=5, deactivate=5)

@@ -5,6 +5,9 @@ module elastic_buffer_tb;
   parameter EB_DEPTH = 8;
 
   localparam HALF = EB_DEPTH / 2;
+
+  // the bench's synchronizer resolves an input late only when it changed this close before the edge
+  localparam WINDOW_PS = 50;
   localparam MAX_WORDS = 1 << 20;
 
   reg         wr_clk = 0;
@@ -117,10 +120,16 @@ module elastic_buffer_tb;
     end
   endtask
 
+  // The fill at a read counts the words written before the reading edge and not read at it or earlier, so the
+  // word read is not counted (the specification, section Synchronized fill). While the clocks stay locked every
+  // read leaves the fill of the first.
+  integer steady_fill = -1;
+
   always @(posedge rd_clk) begin : read_monitor
     integer written;
     integer number_read;
     integer fill;
+    integer read_fill;
     written = presented;
     #0.1;
     if (trace)
@@ -154,8 +163,11 @@ module elastic_buffer_tb;
         if (number_read <= last_read)
           fail($sformatf("restart read word %0d again after %0d", number_read, last_read));
         starts = starts + 1;
-        first_fill = valid_before[written] - valid_before[number_read];
+        first_fill = valid_before[written] - valid_before[number_read + 1];
       end
+      read_fill = valid_before[written] - valid_before[number_read + 1];
+      if (expect_steady && steady_fill >= 0 && read_fill != steady_fill)
+        fail($sformatf("fill %0d at a read in steady state, %0d at the first read", read_fill, steady_fill));
       if (!rd_reading)
         fail("valid word while rd_reading is low");
       last_read = number_read;
@@ -256,12 +268,17 @@ module elastic_buffer_tb;
     end
   endtask
 
+  // half the depth, or one more where a write can reach the synchronizer late
+  reg late_capture = 0;
+
   task automatic check_first_fill(input string when);
     begin
+      steady_fill = first_fill;
       if (first_fill < 0)
         fail({"no read after ", when});
-      else if (first_fill != HALF && first_fill != HALF + 1)
-        fail($sformatf("true fill at the first read after %s is %0d, expected %0d or %0d", when, first_fill, HALF, HALF + 1));
+      else if (first_fill != HALF && !(late_capture && first_fill == HALF + 1))
+        fail($sformatf("fill at the first read after %s is %0d, expected %0d%s", when, first_fill, HALF,
+                       late_capture ? $sformatf(" or %0d", HALF + 1) : ""));
     end
   endtask
 
@@ -295,6 +312,8 @@ module elastic_buffer_tb;
         phase = (phase_index * 941) / 16 + 13;
       else
         phase = 941 - 6 * (phase_index - 15);
+
+      late_capture = phase > rd_period - WINDOW_PS;
 
       // start from reset of both sides
       case_begin($sformatf("phase %0d ps: start, steady state", phase));

@@ -2358,12 +2358,46 @@ module pcs_monitor_tb;
     end
   endtask
 
+  // a core reset in mid-traffic, then requests until the core side serves them
+  task automatic pulse_core_reset(int edges, output realtime released);
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      disrupt_until[lane] = 1.0e9;
+    core_cycles(edges);
+    #0.3;
+    core_rst_n = 1;
+    released = $realtime;
+    core_epoch = released;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_old_source[lane] = tx_source[lane];
+      tx_source[lane] = lane;
+      map_window_to[lane] = 0;
+      disrupt_until[lane] = released + cycles(4);
+      lock_uncertain_until[lane] = released + cycles(55 + RESULT_MAX_CYCLES + 20);
+      ser_checked[lane] = 0;
+      ser_reset_model(lane);
+    end
+    csr_access(0, ID, 0, data, refused, request_time, ack_time);
+    if (!refused)
+      fail("a request in the first cycle after the core reset was served");
+    wait_core_ready(released);
+  endtask
+
   task automatic run_rx_clk_stop();
     int lane = 6;
     int data;
     realtime request_time;
     realtime ack_time;
     realtime restarted;
+    realtime released;
     void'($value$plusargs("stop_lane=%d", lane));
     error_plan = 1;
     bring_up(2);
@@ -2384,7 +2418,18 @@ module pcs_monitor_tb;
     read_register(EB_FLAGS, data, request_time, ack_time);
     if (data != (1 << (8 + lane)))
       fail($sformatf("EB_FLAGS is %04h with lane %0d's rx_clk stopped", data, lane));
-    core_cycles(100);
+
+    // A core reset restarts the watchdog, whose limit returns to 1024, while the stopped lane's receive lock
+    // state stays frozen at locked. The lane is therefore reported locked again until 1024 cycles after the
+    // reset, although its last result is over 1024 cycles older.
+    core_cycles(800);
+    pulse_core_reset(4, released);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF & ~(8'h1 << lane));
+    if ($realtime - released > cycles(900))
+      fail("LANE_STATUS read too late after the core reset");
+    while ($realtime - released < cycles(1024 + 10))
+      @(posedge core_clk);
+    check_status(8'hFF, 8'hFF & ~(8'h1 << lane), 8'hFF, 8'hFF & ~(8'h1 << lane));
 
     rx_restart_ps[lane] = 417;
     rx_running[lane] = 1;

@@ -6,10 +6,16 @@ NUM_CORES ?= 4
 JOBS ?= 4
 FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: test function bench mutants eb-unit model-test flow-ci top-early place views layout signoff clean
+.PHONY: test unit-and-flow function bench mutants eb-unit model-test flow-ci top-early place views layout signoff clean
 
-# what CI runs on every landing
-test: function eb-unit model-test flow-ci top-early
+# What CI runs on every landing. The sign-off checks of the function keep
+# JOBS cores busy on their own. The other checks run side by side after them,
+# because the two levels' flow checks are independent and each spends much of
+# its time in single-threaded synthesis.
+test: function unit-and-flow
+
+unit-and-flow:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target eb-unit model-test flow-ci top-early
 
 # the bench, its line and branch coverage, and mutants drawn over the RTL
 # that it must catch
@@ -23,7 +29,7 @@ mutants:
 	signoff run signoff/pcs_monitor.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
 
 eb-unit:
-	bash tests/run_eb_unit.sh
+	THREADS=$(JOBS) bash tests/run_eb_unit.sh
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'

@@ -78,6 +78,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
+      "+test=errors",
       "+test=rx_reset",
       "+test=lock_loss"
     ],

@@ -117,6 +117,31 @@ def berlekamp_massey(syndrome):
     return locator[:length + 1], length
 
 
+def reformulated_length(syndrome, length_rule=True):
+    """Register length L as the key solver computes it: reformulated inversionless Berlekamp-Massey over the
+    first 29 processing elements, one iteration per step. Without length_rule every non-zero discrepancy
+    updates the length, which shows the error patterns whose length depends on the rule 2L <= r."""
+    gamma = 1
+    delta = [0] + list(syndrome[1:PARITY])
+    theta = list(syndrome[:PARITY - 1])
+    discrepancy = syndrome[0]
+    update = discrepancy != 0
+    length = 0
+    for step in range(PARITY - 1):
+        result = [gf_mul(gamma, delta[i + 1]) ^ gf_mul(discrepancy, theta[i]) for i in range(PARITY - 1)]
+        length_next = step + 1 - length if update else length
+        update_next = result[0] != 0 and (not length_rule or 2 * length_next <= step + 1)
+        if step == PARITY - 2:
+            return PARITY - length_next if update_next else length_next
+        if update:
+            gamma = discrepancy
+            theta = delta[1:]
+        delta = [0] + result[1:] + [syndrome[PARITY - 1]]
+        discrepancy = result[0]
+        update = update_next
+        length = length_next
+
+
 def degree(codeword):
     return berlekamp_massey(syndromes(codeword))[1]
 
@@ -350,16 +375,25 @@ def write_cases(folder, seed=1):
         lines += [f"{symbol:03x}" for symbol in parity_change(status)]
     (folder / "rs_reference.mem").write_text(header + "\n".join(lines) + "\n")
 
-    # error sweep: per lane 0 to 40 errors, then patterns whose L is over 15
+    # Error sweep: per lane 0 to 40 errors, then patterns whose L is over 15. From 16 errors on, a pattern whose
+    # length depends on the solver's rule 2L <= r is taken where one is found among 3,000 draws, because random
+    # patterns reach that case in only about one codeword in 80.
     stride = 96
     records = []
     for lane in range(8):
         counts = list(range(41))
         for count in counts:
-            records.append((lane, random_errors(generator, count)))
+            errors = random_errors(generator, count)
+            for _ in range(3000 if count > CORRECTABLE else 0):
+                syndrome = error_syndromes(errors)
+                if reformulated_length(syndrome) != reformulated_length(syndrome, length_rule=False):
+                    break
+                errors = random_errors(generator, count)
+            records.append((lane, errors))
         found = 0
         while found < 1:
-            errors = random_errors(generator, generator.randrange(16, 41))
+            # symbols 0 to 6 stay clear, so that the pattern also serves marker codewords
+            errors = random_errors(generator, generator.randrange(16, 41), excluded=range(STATUS_SYMBOL + 1))
             if berlekamp_massey(error_syndromes(errors))[1] > CORRECTABLE:
                 records.append((lane, errors))
                 found += 1

@@ -51,6 +51,13 @@ class Code(unittest.TestCase):
         self.assertGreaterEqual(lengths.count(15), 190)
         self.assertTrue(all(length >= 15 for length in lengths))
 
+    def test_reformulated_length_equals_berlekamp_massey(self):
+        generator = random.Random(8)
+        for count in (0, 1, 2, 7, 15, 16, 23, 40):
+            for _ in range(10):
+                syndrome = model.error_syndromes(model.random_errors(generator, count))
+                self.assertEqual(model.reformulated_length(syndrome), model.berlekamp_massey(syndrome)[1])
+
     def test_decoder_corrects_15(self):
         generator = random.Random(6)
         codeword = random_codeword(generator)

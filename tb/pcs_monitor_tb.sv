@@ -3076,7 +3076,77 @@ module pcs_monitor_tb;
     for (int lane = 0; lane < LANES; lane++)
       expect_count(lane);
     expect_register(lane_register(LOCK_MISSES, 7), 15);
+    check_load_edge(6);
     expect_register(EB_FLAGS, 0);
+  endtask
+
+  // A marker-settings write moves the lane's load toggle at the reg_clk edge after the one that raises csr_ack,
+  // the lane loads the setting at the third rx_clk edge after that, and the marker check of an aligned word uses
+  // the setting loaded by the second rx_clk edge after the rx_port register takes the word that holds the
+  // aligned word's first bit (the specification, sections Settings load and Marker lock and symbol alignment).
+  // The lane, at a limit of 3, misses two markers in a row, and LOCK_MISSES is written to 1 so that its toggle
+  // moves within the two rx_clk cycles before the second check. The new limit comes one edge too late for that
+  // check, so the lane keeps its lock.
+  localparam real REG_FIRST_EDGE = 3.3;
+  localparam real REG_PERIOD = 10.0;
+
+  task automatic check_load_edge(int lane);
+    longint candidate;
+    longint second;
+    longint aligned;
+    longint first_word;
+    longint check_edge;
+    longint edge_now;
+    realtime edge_time;
+    realtime window_from;
+    realtime window_to;
+    realtime toggle_time;
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    bit found;
+    @(posedge rx_clk[lane]);
+    #0.3;
+    edge_now = rx_edges[lane];
+    edge_time = rx_edge_time[lane][edge_now % EDGE_RING];
+    candidate = next_marker_after(lane, generated[lane] + 1);
+    found = 0;
+    /* verilator unroll_disable */
+    for (int tries = 0; tries < 64 && !found; tries++) begin
+      second = candidate + marker_spacing_sent[lane];
+      aligned = N_SYMBOLS * second - ((N_SYMBOLS * second - aligned_grid(lane)) % 10 + 10) % 10;
+      first_word = (10 * aligned - stream_start[lane]) / 100;
+      check_edge = edge_now + (first_word - (words_presented[lane] - 1)) + 2;
+      window_from = edge_time + (check_edge - 1 - edge_now) * period;
+      window_to = edge_time + (check_edge + 1 - edge_now) * period;
+      toggle_time = REG_FIRST_EDGE + REG_PERIOD * $ceil((window_from - REG_FIRST_EDGE) / REG_PERIOD);
+      if (toggle_time < window_to && toggle_time - $realtime > 4 * REG_PERIOD)
+        found = 1;
+      else
+        candidate = next_marker_after(lane, candidate);
+    end
+    if (!found) begin
+      fail($sformatf("no marker of lane %0d lets a reg_clk edge fall within two rx_clk cycles before its check", lane));
+      return;
+    end
+    blank_first[lane] = candidate;
+    blank_pattern[lane] = 'h3;
+    if (lock_loss_index(lane, 'h3) >= 0)
+      fail($sformatf("lane %0d's limit of %0d would not keep its lock over two missed markers", lane, misses_programmed[lane]));
+
+    // the write is acknowledged one reg_clk edge before the toggle moves
+    while ($realtime < toggle_time - 2 * REG_PERIOD - 1.0)
+      @(posedge reg_clk);
+    #2;
+    raise_at_once = 1;
+    csr_access(1, lane_register(LOCK_MISSES, lane), 1, data, refused, request_time, ack_time);
+    if (refused || ack_time > toggle_time - REG_PERIOD + 1.5 || ack_time < toggle_time - REG_PERIOD)
+      fail($sformatf("the LOCK_MISSES write of lane %0d was acknowledged at %0.3f ns, planned at %0.3f ns", lane, ack_time,
+                     toggle_time - REG_PERIOD + 1.0));
+    misses_programmed[lane] = 1;
+    wait_markers(8'h1 << lane, 3, 1000);
+    expect_register(lane_register(LOCK_MISSES, lane), 1);
   endtask
 
   // sequencer

@@ -470,6 +470,33 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - scan_clk tree 28 buffers to 26 pins; core_clk: top registers at 662 ps before balance against the partitions' 585 ps, so the lanes were delayed to 677 to 684 ps and the port chain could not bring the mean to 595 (669 ps)
+   * - ``bench-solver-7``
+     - ff71f2b
+     - ``signoff run signoff/pcs_monitor.toml --only design,bench`` on a copy of the RTL with one more solver stage, with the earlier and the new bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - earlier bench passes the copy; new bench fails its workload and errors runs
+   * - ``bench-mutants-7``
+     - ff71f2b, 1b655f9
+     - ``signoff run ... --only lock,design,bench,mutants -j 2`` at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 27 to 28 of 30, 16 to 17 of 20; top 27 of 30 and 20 of 20 (26 of 30 and 19 of 20 with the bench at 59e68f7)
+   * - ``test-time-7``
+     - 59e68f7, 60cb300
+     - ``make -k test NUM_CORES=2 JOBS=2`` on an empty build folder, two cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,877 s before, 1,626 s after (mutants 1,456 s and 1,313 s)
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -500,6 +527,9 @@ Records of the runs that decided something:
   ``make signoff``, the partition's sign-off repeated exactly, the top's
   global-route margins and what they cost, the north strip's trunks as the
   cause of the hold gap, and the split of long clock leaves
+- ``result_timing.rst``: the solver's exact edge count checked at the top's
+  ports, one definition of the elastic buffer's fill, the mutants caught and
+  those that survive, and the time of ``make test``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded run of each level.

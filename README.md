@@ -54,7 +54,7 @@ levels' final databases with the flow's extracted parasitics
 | line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-3`; `top-signoff-5` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 6 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20 | `lane-signoff-3`; `top-signoff-5` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7` |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, again on its rebuild with the same figures; top: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`), and lvs failed only on its stale pending row, since removed | `lane-signoff-3`, `lane-signoff-5`; `top-signoff-5` |
 
 Open items with their figures stand in `signoff/pending`.
@@ -136,7 +136,10 @@ The test command, which CI runs:
 It runs the testbench, its coverage and its mutants through `signoff` (lock,
 design, bench, coverage and mutants), the elastic-buffer unit bench, the
 model's own tests, the partition's flow through global placement with the
-floorplan and scan check, and the early sign-off checks of both levels.
+floorplan and scan check, and the early sign-off checks of both levels. The
+last four run two at a time after the sign-off checks. On an empty build
+folder with two cores (`make -k test NUM_CORES=2 JOBS=2`) it takes 1,626 s,
+of which the mutants take 1,313 s (`test-time-7`, `runs/result_timing.rst`).
 
 `make views` builds both levels from the RTL and writes each level's
 hand-off views under `build/flow/LEVEL/views/`: LEF, a Liberty model for

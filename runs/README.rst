@@ -489,14 +489,14 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - partition 27 to 28 of 30, 16 to 17 of 20; top 27 of 30 and 20 of 20 (26 of 30 and 19 of 20 with the bench at 59e68f7)
    * - ``test-time-7``
-     - 59e68f7, 60cb300
+     - 59e68f7, 60cb300, 07e6758
      - ``make -k test NUM_CORES=2 JOBS=2`` on an empty build folder, two cores
      - 
      - 
      - 
      - 
      - 
-     - 1,877 s before, 1,626 s after (mutants 1,456 s and 1,313 s)
+     - 1,877 s before, 1,626 s and 1,624 s after (mutants 1,456 s, 1,313 s and 1,284 s)
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed

@@ -133,8 +133,8 @@ Those that survive, and why:
 Test time
 ---------
 
-``make -k test NUM_CORES=2 JOBS=2`` on an empty build folder. The second run
-was a fresh clone, pinned to two cores with ``taskset``, because its flow
+``make -k test NUM_CORES=2 JOBS=2`` on an empty build folder. The later runs
+were fresh clones, pinned to two cores with ``taskset``, because its flow
 checks run two at a time:
 
 .. list-table::
@@ -151,6 +151,10 @@ checks run two at a time:
    * - 60cb300
      - 1,626 s
      - 1,313 s (mutants)
+     - about 300 s, two at a time
+   * - 07e6758
+     - 1,624 s
+     - 1,284 s (mutants)
      - about 300 s, two at a time
 
 With the bench at 1b655f9 the top's mutant check took 1,207 s in

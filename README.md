@@ -138,8 +138,8 @@ design, bench, coverage and mutants), the elastic-buffer unit bench, the
 model's own tests, the partition's flow through global placement with the
 floorplan and scan check, and the early sign-off checks of both levels. The
 last four run two at a time after the sign-off checks. On an empty build
-folder with two cores (`make -k test NUM_CORES=2 JOBS=2`) it takes 1,626 s,
-of which the mutants take 1,313 s (`test-time-7`, `runs/result_timing.rst`).
+folder with two cores (`make -k test NUM_CORES=2 JOBS=2`) it takes 1,624 s,
+of which the mutants take 1,284 s (`test-time-7`, `runs/result_timing.rst`).
 
 `make views` builds both levels from the RTL and writes each level's
 hand-off views under `build/flow/LEVEL/views/`: LEF, a Liberty model for

@@ -1,6 +1,7 @@
 """Reference model of the PCS monitor-retimer."""
 
 import argparse
+import math
 import random
 from pathlib import Path
 
@@ -114,6 +115,31 @@ def berlekamp_massey(syndrome):
             shift += 1
         locator = updated
     return locator[:length + 1], length
+
+
+def reformulated_length(syndrome, length_rule=True):
+    """Register length L as the key solver computes it: reformulated inversionless Berlekamp-Massey over the
+    first 29 processing elements, one iteration per step. Without length_rule every non-zero discrepancy
+    updates the length, which shows the error patterns whose length depends on the rule 2L <= r."""
+    gamma = 1
+    delta = [0] + list(syndrome[1:PARITY])
+    theta = list(syndrome[:PARITY - 1])
+    discrepancy = syndrome[0]
+    update = discrepancy != 0
+    length = 0
+    for step in range(PARITY - 1):
+        result = [gf_mul(gamma, delta[i + 1]) ^ gf_mul(discrepancy, theta[i]) for i in range(PARITY - 1)]
+        length_next = step + 1 - length if update else length
+        update_next = result[0] != 0 and (not length_rule or 2 * length_next <= step + 1)
+        if step == PARITY - 2:
+            return PARITY - length_next if update_next else length_next
+        if update:
+            gamma = discrepancy
+            theta = delta[1:]
+        delta = [0] + result[1:] + [syndrome[PARITY - 1]]
+        discrepancy = result[0]
+        update = update_next
+        length = length_next
 
 
 def degree(codeword):
@@ -273,6 +299,64 @@ class Histogram:
             self.count = 0
 
 
+def buffer_threshold(depth):
+    """Synchronized fill at which the elastic buffer starts reading."""
+    return depth // 2 - 1
+
+
+def buffer_highest(depth):
+    """Highest synchronized fill at which the elastic buffer reads."""
+    return depth - 3
+
+
+class ElasticBuffer:
+    """Read side of the elastic buffer, counted in words at each core_clk edge.
+
+    Edge n of core_clk is at time n, and word k is written at time phase + k, with 0 < phase < 1. The read side
+    sees S(n) = W(n - 2) - R(n), where W(m) counts the writes that the first synchronizer flop has captured by edge
+    m and R(n) the words read or dropped before edge n. With late set, a write less than window before an edge is
+    captured one edge later, as a synchronizer may do in silicon.
+
+    The fill at a read is the number of words written before the reading edge and not read at it or earlier, so
+    the word read at that edge is not counted.
+    """
+
+    def __init__(self, depth, phase, window=0.0, late=False):
+        self.depth = depth
+        self.phase = phase
+        self.window = window
+        self.late = late
+
+    def written_before(self, time):
+        return max(0, math.ceil(time - self.phase))
+
+    def captured(self, edge):
+        count = self.written_before(edge)
+        if self.late and count and edge - (self.phase + count - 1) < self.window:
+            count -= 1
+        return count
+
+    def reads(self, edges):
+        """(edge, S, fill) of every read over edges 0 to edges - 1, the read side aligned at edge 0."""
+        threshold = buffer_threshold(self.depth)
+        highest = buffer_highest(self.depth)
+        removed = 0
+        reading = False
+        result = []
+        for edge in range(edges):
+            seen = self.captured(edge - 2) if edge >= 2 else 0
+            synchronized = seen - removed
+            lowest = 1 if reading else threshold
+            if lowest <= synchronized <= highest:
+                result.append((edge, synchronized, self.written_before(edge) - removed - 1))
+                removed += 1
+                reading = True
+            elif reading:
+                removed = seen
+                reading = False
+        return result
+
+
 def random_errors(generator, count, excluded=()):
     positions = generator.sample([p for p in range(N) if p not in excluded], count)
     return {position: generator.randrange(1, FIELD_SIZE) for position in positions}
@@ -291,16 +375,25 @@ def write_cases(folder, seed=1):
         lines += [f"{symbol:03x}" for symbol in parity_change(status)]
     (folder / "rs_reference.mem").write_text(header + "\n".join(lines) + "\n")
 
-    # error sweep: per lane 0 to 40 errors, then patterns whose L is over 15
+    # Error sweep: per lane 0 to 40 errors, then patterns whose L is over 15. From 16 errors on, a pattern whose
+    # length depends on the solver's rule 2L <= r is taken where one is found among 3,000 draws, because random
+    # patterns reach that case in only about one codeword in 80.
     stride = 96
     records = []
     for lane in range(8):
         counts = list(range(41))
         for count in counts:
-            records.append((lane, random_errors(generator, count)))
+            errors = random_errors(generator, count)
+            for _ in range(3000 if count > CORRECTABLE else 0):
+                syndrome = error_syndromes(errors)
+                if reformulated_length(syndrome) != reformulated_length(syndrome, length_rule=False):
+                    break
+                errors = random_errors(generator, count)
+            records.append((lane, errors))
         found = 0
         while found < 1:
-            errors = random_errors(generator, generator.randrange(16, 41))
+            # symbols 0 to 6 stay clear, so that the pattern also serves marker codewords
+            errors = random_errors(generator, generator.randrange(16, 41), excluded=range(STATUS_SYMBOL + 1))
             if berlekamp_massey(error_syndromes(errors))[1] > CORRECTABLE:
                 records.append((lane, errors))
                 found += 1

@@ -497,6 +497,51 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - 1,877 s before, 1,626 s and 1,624 s after (mutants 1,456 s, 1,313 s and 1,284 s)
+   * - ``lane-route-7``
+     - 59e68f7
+     - partition from synthesis on an empty build folder, eight threads; synthesis 96 s, clock tree 139 s, global route 253 s, detailed route 1,119 s
+     - +41.4 (global route)
+     - 0
+     - 49 hold buffers at global route
+     - 0
+     - 0
+     - as ``lane-route-6``
+   * - ``lane-signoff-7``
+     - 03d1407
+     - ``signoff run signoff/pcs_lane.toml -j 3`` on ``lane-route-7`` with the present bench
+     - +49.0
+     - 0
+     - +2.2 (shift output hold, FF)
+     - 
+     - clean
+     - SIGNOFF PASS, 28 checks; 16.48 mW on the present bench's workload
+   * - ``top-cts-7a``
+     - 59e68f7
+     - top from synthesis on ``lane-route-7``'s views, eight threads, to its clock tree (1,371 s); ``crossbar-estimate-7`` and the clock probes read its database
+     - -634.5 (a scan lockup crossing, see ``seventh_pass.rst``)
+     - 
+     - 3,971 hold buffers at the tree
+     - 
+     - 
+     - core_clk top registers at 662 ps before balance, the partitions' at 585 ps, mean 669 ps
+   * - ``top-route-7``
+     - 7bbfc67 (clock tree), 5ad4fb0 (global route on)
+     - clock tree again from ``top-cts-7a``'s placement with the new clock roots (1,385 s); global route by hand on that database with the scan crossing bound (2,978 s), then detailed route
+     - -76.2 (global route; -275.1 before its repair on the routed estimate)
+     - -1,437.7
+     - +0.6 functional, -53.2 shift (FF, global route); 4,449 hold buffers at the tree
+     - 0
+     - 
+     - core_clk mean 594 ps after balance, 651 ps at global route; rx_clk 356 to 357 ps, 370 to 371 ps
+   * - ``crossbar-estimate-7``
+     - 5ad4fb0
+     - ``top-cts-7a``'s database on placement estimates and routed globally in a session of its own, worst crossbar path
+     - -14.6, then -275.1
+     - 
+     - 
+     - 
+     - 
+     - the crossbar's long wires see 50% more load on the routed estimate
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -527,6 +572,9 @@ Records of the runs that decided something:
   ``make signoff``, the partition's sign-off repeated exactly, the top's
   global-route margins and what they cost, the north strip's trunks as the
   cause of the hold gap, and the split of long clock leaves
+- ``seventh_pass.rst``: the top's clock roots (``core_clk`` at 594 ps and
+  ``rx_clk_N`` at 357 ps at the tree), the scan lockup crossings bounded,
+  and the crossbar's die-crossing paths at global route
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``

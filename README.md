@@ -36,8 +36,8 @@ levels' final databases with the flow's extracted parasitics
 | hold, functional mode | slack >= 0 at every corner | partition +29.1 ps (SS), +10.7 ps (FF); top -20.8 ps (TT, 29 endpoints), -39.1 ps (FF, 153, the crossbar to the partitions' `lane_tx_data` pins); flat -5.1 ps (SS, 3), -46.5 ps (FF, 191) | same runs |
 | hold, shift mode | slack >= 0 at every corner | partition +30.0 ps (SS), +2.2 ps (FF); top -32.6 ps (SS, 22), -38.1 ps (TT, 120), -54.0 ps (FF, 708, the receive capture registers to the partitions' `phy_rx_data`); flat -9.9 ps (SS), -65.5 ps (FF, 842, the partitions' receive ports) | same runs |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +168.3 ps (functional), +557.4 ps (shift) | `budgets-final-5` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 530 to 664 ps, mean 594 ps (211 of 10,088 registers outside 595 +/- 50 ps), skew 134 ps; top's own registers 610 ps mean, 128 ps skew after its tree | `budgets-final-5`; `top-route-5` |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 317 to 414 ps, mean 339 to 341 ps (1 lockup latch of 2,626 registers outside), skew 86 to 96 ps, missed | `budgets-final-5` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 530 to 664 ps, mean 594 ps (211 of 10,088 registers outside 595 +/- 50 ps), skew 134 ps; top's own registers 610 ps mean, 128 ps skew after its tree; on the shared lane taps with the new clock roots, 594 ps mean after balance, 562 to 690 ps (mean 608 ps, skew 128 ps) after the tree's repair and 603 to 720 ps (mean 651 ps, skew 117 ps) on the global router's estimate, top's view with the partitions' models; no flat figure yet | `budgets-final-5`; `top-route-5`; `top-route-7` at 7bbfc67 |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 317 to 414 ps, mean 339 to 341 ps (1 lockup latch of 2,626 registers outside), skew 86 to 96 ps, missed; with one port buffer per receive clock, 356 to 357 ps at the tree and 370 to 371 ps (skew 45 ps) on the global router's estimate, top's view; no flat figure yet | `budgets-final-5`; `top-route-7` at 7bbfc67 |
 | partition's own insertion | what the top leaves it | `core_clk` 217 ps, `rx_clk` 295 ps, `scan_clk` 360 ps from its pins (final slow model) | `lane-route-3` |
 | scheduled offsets | within 120 ps, none on partition ports; SRAM clocks about 80 ps early | after the top's tree SRAMs 0 and 1 64 ps late, SRAMs 2 and 3 26 to 28 ps early, SRAMs 4 to 7 98 to 160 ps early; flat SRAMs 4 to 7 121 to 170 ps over the 120 ps limit; the solver needs none | `top-route-5`; `budgets-final-5` |
 | hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 8.46% (6,166 HB4xp67 cells), missed; with the fifth pass's global-route margins 9.29% (6,963 cells) at global route | own `hold_buffers.tcl`, `budgets-final-5`; `top-route-5c` at 475340b |
@@ -47,7 +47,7 @@ levels' final databases with the flow's extracted parasitics
 | scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-5` |
 | reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-5` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.07% (VDD), 1.07% (VSS) | `lane-signoff-3`; `top-signoff-5` |
-| power | | partition 16.17 mW; top 204.5 mW with its eight partitions, on the workload | `lane-signoff-3`; `top-signoff-5` |
+| power | | partition 16.17 mW, 16.48 mW on the present bench's workload; top 204.5 mW with its eight partitions, on the workload | `lane-signoff-3`, `lane-signoff-7`; `top-signoff-5` |
 | routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation after 7 passes, routing, DRC (508 of 2,538 windows, the check's sample) and LVS trace pass | `lane-signoff-3`; `top-route-5`, `top-signoff-5` |
 | electrical | Liberty's and the SDC's limits | partition passes; top: slew over 0.32 ns at 244 pins at SS (worst 0.497 ns, crossbar), clock slew at TT 140 ps at 40 register clock pins (60 ps); with long clock leaves split, clock pins over 60 ps at SS on placement estimates fell from 43 to 3 (worst 102.8 ps), not yet signed off | `lane-signoff-3`; `top-signoff-5`; `top-cts-5d` with 3b2da4a's split |
 | planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 43,579 from synthesis, 54,810 at the final stage | `lane-signoff-3`; `top-signoff-5`, `budgets-final-5` |
@@ -55,7 +55,7 @@ levels' final databases with the flow's extracted parasitics
 | elastic-buffer read to PHY transmit | at most 8 cycles | 6 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, again on its rebuild with the same figures; top: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`), and lvs failed only on its stale pending row, since removed | `lane-signoff-3`, `lane-signoff-5`; `top-signoff-5` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, again on its rebuilds with the same timing figures and on the present bench (28 checks); top: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`), and lvs failed only on its stale pending row, since removed | `lane-signoff-3`, `lane-signoff-5`, `lane-signoff-7` at 03d1407; `top-signoff-5` |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -84,18 +84,19 @@ Open:
   `rx_clk` skews, the SRAM clock offsets and the top's hold buffers (8.46%)
   miss their targets as well. Each stands in `signoff/pending` with its
   figure.
-- The fifth pass rebuilt the top with global-route repair margins taken
-  from that sign-off run. The rebuild (`top-route-5c`) reached global route
-  with no overflow, setup +17.8 ps and 9.29% hold buffers, and was stopped
-  in its detailed route, so it has no sign-off figure yet. The hold gap into
-  the partitions was traced to the hand-built clock trunks along the north
-  strip, which read 44 to 80 ps later on the global router's estimate than
-  on the placement estimate that balances them (`trunk-estimate-5`). The
-  top's clock tree now splits long clock leaves, which took the clock pins
-  over 60 ps of slew on placement estimates from 43 to 3 (`top-cts-5d`).
+- The seventh pass rebuilt both levels from an empty build folder
+  (`runs/seventh_pass.rst`). The partition signs off on the present bench
+  (`lane-signoff-7`). The top's new clock roots bring the `core_clk` mean to
+  594 ps and each `rx_clk_N` to 356 or 357 ps at the tree (669 ps and 379 to
+  384 ps before). Its global route has no overflow and functional hold of
+  +0.6 ps at FF, but functional setup reads -76.2 ps after repair on the
+  crossbar's lane-to-lane paths, which cross the die within one cycle now
+  that the crossbar's registers stand over their partitions. The top has no
+  sign-off figure on this structure yet.
 - `make signoff` has not yet run to its end in one session (see below).
 
-`runs/fifth_pass.rst` records the last pass, and `runs/fourth_pass.rst`,
+`runs/seventh_pass.rst` records the last pass, and `runs/sixth_pass.rst`,
+`runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.
 

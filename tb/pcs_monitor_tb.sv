@@ -29,6 +29,10 @@ module pcs_monitor_tb;
   localparam int EB_FILL = EB_DEPTH / 2;
   localparam int EDGE_RING = 256;
 
+  // registers from the elastic-buffer read register to phy_tx_data, both counted (the specification, section
+  // Latency): read, crossbar input, crossbar stage, crossbar output, lane_tx port, status insertion, tx_port
+  localparam int TX_PATH_REGISTERS = 7;
+
   // registers
   localparam int ID = 'h000;
   localparam int LANE_MAP = 'h001;
@@ -796,9 +800,10 @@ module pcs_monitor_tb;
 
   // The elastic buffer's fill at a read is the number of words written before the reading core_clk edge and not
   // read at it or earlier (the specification, section Synchronized fill). A word read at edge n is registered on
-  // phy_tx_data at edge n + 5, and an aligned word is written at the fifth rx_clk edge after the top's receive
+  // phy_tx_data at edge n + 6, and an aligned word is written at the fifth rx_clk edge after the top's receive
   // capture register takes the word that holds its first bit, so the fill is the count of rx_clk edges between.
-  localparam int READ_TO_TX_EDGES = 5;
+  // A transmit path one register longer or shorter therefore shows as a fill of one word more or less.
+  localparam int READ_TO_TX_EDGES = TX_PATH_REGISTERS - 1;
 
   function automatic void check_buffer_fill(int lane, int source, longint position);
     longint word;
@@ -813,8 +818,8 @@ module pcs_monitor_tb;
     fill = rx_edges_before(source, read_time) - written;
     eb_fill_counts[fill < 0 ? 0 : (fill > 15 ? 15 : fill)]++;
     if (fill != EB_FILL)
-      timing_fail(source, $sformatf("the elastic buffer held %0d words after reading the word at symbol %0d, sent on tx lane %0d, expected %0d",
-                                    fill, position, lane, EB_FILL));
+      timing_fail(source, $sformatf("the elastic buffer held %0d words after reading the word at symbol %0d, sent on tx lane %0d, expected %0d with %0d registers from the read to phy_tx_data",
+                                    fill, position, lane, EB_FILL, TX_PATH_REGISTERS));
   endfunction
 
   task automatic start_traffic(int spacing);
@@ -919,8 +924,8 @@ module pcs_monitor_tb;
   bit settings_reloading [LANES];
   bit decode_markers = 0;
   bit tx_checking = 1;
-  // capture and port 2, marker window 3, buffer write 1 and fill at most 7, transmit path 6, phase 1
-  int latency_limit = 20;
+  // capture and port 2, marker window 3, buffer write 1 and fill at most 7, transmit path, phase 1
+  int latency_limit = 14 + TX_PATH_REGISTERS;
   int trace_lane = -1;
 
   longint tx_delivered [LANES];
@@ -1759,8 +1764,8 @@ module pcs_monitor_tb;
     expect_register(HIST_HIGH, 0);
   endtask
 
-  // a LANE_MAP write: a changed transmit lane may switch between request and acknowledge,
-  // and shows its new source at phy_tx_data three cycles after the crossbar output
+  // a LANE_MAP write: a changed transmit lane may switch between request and acknowledge, and shows its new
+  // source at phy_tx_data five cycles after the select changes, three after the crossbar output
   task automatic write_map(int value);
     int data;
     bit refused;
@@ -1792,7 +1797,7 @@ module pcs_monitor_tb;
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++)
       if (changed[lane])
-        map_window_to[lane] = ack_time + cycles(5);
+        map_window_to[lane] = ack_time + cycles(TX_PATH_REGISTERS - 1);
   endtask
 
   function automatic realtime last_first_data();

@@ -41,13 +41,17 @@ module lane_crossbar (
     end
   endgenerate
 
-  // select per transmit lane and output registers
+  // select, stage and output registers per transmit lane
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : transmit_lane
       localparam [2:0] IDENTITY = lane;
       wire [2:0]   source = lane_map[3*lane +: 3];
       wire [104:0] word;
       wire [1:0]   status;
+      reg  [99:0]  stage_word;
+      reg  [4:0]   stage_side;
+      reg  [1:0]   stage_status;
+      reg  [2:0]   stage_source;
 
       lane_select #(
         .WIDTH(105)
@@ -65,8 +69,27 @@ module lane_crossbar (
         .word(status)
       );
 
+      // the stage is placed between the source and destination partitions,
+      // so that no path from one lane to another crosses the die in one cycle
       always @(posedge clk[lane]) begin
-        tx_data[100*lane +: 100] <= word[99:0];
+        stage_word <= word[99:0];
+      end
+
+      always @(posedge clk[lane]) begin
+        if (!rst_n[lane]) begin
+          stage_side <= 5'd0;
+          stage_status <= 2'd0;
+          stage_source <= IDENTITY;
+        end else begin
+          stage_side <= word[104:100];
+          stage_status <= status;
+          stage_source <= source;
+        end
+      end
+
+      // output registers
+      always @(posedge clk[lane]) begin
+        tx_data[100*lane +: 100] <= stage_word;
       end
 
       always @(posedge clk[lane]) begin
@@ -76,10 +99,10 @@ module lane_crossbar (
           tx_status[2*lane +: 2] <= 2'd0;
           previous_map[3*lane +: 3] <= IDENTITY;
         end else begin
-          tx_side[6*lane +: 6] <= {word[104:102], 1'b0, word[101:100]};
-          tx_restart[lane] <= (source != previous_map[3*lane +: 3]);
-          tx_status[2*lane +: 2] <= status;
-          previous_map[3*lane +: 3] <= source;
+          tx_side[6*lane +: 6] <= {stage_side[4:2], 1'b0, stage_side[1:0]};
+          tx_restart[lane] <= (stage_source != previous_map[3*lane +: 3]);
+          tx_status[2*lane +: 2] <= stage_status;
+          previous_map[3*lane +: 3] <= stage_source;
         end
       end
     end

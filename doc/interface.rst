@@ -282,9 +282,10 @@ Where requests meet
      - Served. A marker setting written then is loaded when the lane leaves
        reset.
    * - a ``LANE_MAP`` write under traffic
-     - Takes effect at the crossbar output in the cycle after the write. The
-       affected transmit lanes drop their pending parity change and pass the
-       new source's words unchanged until its next marker codeword.
+     - Takes effect at the crossbar output in the second cycle after the
+       write. The affected transmit lanes drop their pending parity change
+       and pass the new source's words unchanged until its next marker
+       codeword.
    * - two transmit lanes on one source
      - Both send the same words, each with the status of that source.
    * - a ``SER_WINDOW`` write

@@ -52,7 +52,7 @@ levels' final databases with the flow's extracted parasitics
 | electrical | Liberty's and the SDC's limits | partition passes; top: slew over 0.32 ns at 244 pins at SS (worst 0.497 ns, crossbar), clock slew at TT 140 ps at 40 register clock pins (60 ps); with long clock leaves split, clock pins over 60 ps at SS on placement estimates fell from 43 to 3 (worst 102.8 ps), not yet signed off | `lane-signoff-3`; `top-signoff-5`; `top-cts-5d` with 3b2da4a's split |
 | planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 43,579 from synthesis, 54,810 at the final stage | `lane-signoff-3`; `top-signoff-5`, `budgets-final-5` |
 | line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-3`; `top-signoff-5` |
-| elastic-buffer read to PHY transmit | at most 8 cycles | 6 cycles | specification's latency table, checked by the top bench |
+| elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7` |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, again on its rebuilds with the same timing figures and on the present bench (28 checks); top: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`), and lvs failed only on its stale pending row, since removed | `lane-signoff-3`, `lane-signoff-5`, `lane-signoff-7` at 03d1407; `top-signoff-5` |
@@ -91,8 +91,11 @@ Open:
   384 ps before). Its global route has no overflow and functional hold of
   +0.6 ps at FF, but functional setup reads -76.2 ps after repair on the
   crossbar's lane-to-lane paths, which cross the die within one cycle now
-  that the crossbar's registers stand over their partitions. The top has no
-  sign-off figure on this structure yet.
+  that the crossbar's registers stand over their partitions. A register
+  stage on each transmit lane, left to the placer between the bands, now
+  splits those paths at the cost of one cycle (7 of the 8 allowed from the
+  elastic-buffer read to PHY transmit). It has not yet been through the
+  flow, and the top has no sign-off figure on this structure yet.
 - `make signoff` has not yet run to its end in one session (see below).
 
 `runs/seventh_pass.rst` records the last pass, and `runs/sixth_pass.rst`,

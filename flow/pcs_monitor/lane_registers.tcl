@@ -1,15 +1,15 @@
 # Lane registers
 #
-# Each lane's crossbar clock mux and the crossbar registers that it clocks
-# move to a band on the north strip over their partition's data pins, above
-# the clock trunks, so that their clock comes from the partition's own clock
-# tap and their data wires to the partition stay short. Left to the placer,
-# the outer lanes' registers stood over 200 um from their taps. The cells
-# move in after global placement, keeping their x order, and detailed
-# placement legalizes them where they stand. Fences did not serve: the
-# global placer diverged on regions this small (GPL-0304), and detailed
-# placement could not place the registers in exclusive regions made after it
-# (DPL-0017).
+# Each lane's crossbar clock mux and the crossbar registers that it clocks,
+# except the transmit stage registers, move to a band on the north strip
+# over their partition's data pins, above the clock trunks, so that their
+# clock comes from the partition's own clock tap and their data wires to the
+# partition stay short. Left to the placer, the outer lanes' registers stood
+# over 200 um from their taps. The cells move in after global placement,
+# keeping their x order, and detailed placement legalizes them where they
+# stand. Fences did not serve: the global placer diverged on regions this
+# small (GPL-0304), and detailed placement could not place the registers in
+# exclusive regions made after it (DPL-0017).
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 
 read_db $::env(STAGE_INPUT)
@@ -28,11 +28,22 @@ for {set lane 0} {$lane < 8} {incr lane} {
   # the mux and its registers
   set members [list $mux [$block findInst [format {crossbar_lane\[%d\].u_clock_mux/u_select_inv} $lane]]]
   set area 0.0
+  set staged 0
   foreach load [[[$mux findITerm Y] getNet] getITerms] {
     if {[$load isOutputSignal]} continue
     set inst [$load getInst]
+
+    # the transmit stage registers stay where the placer put them, between
+    # the source and destination bands, to split the lane-to-lane paths
+    if {[regexp {transmit_lane[^/]*\.stage_} [$inst getName]]} {
+      incr staged
+      continue
+    }
     lappend members $inst
     set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $micron / $micron}]
+  }
+  if {$staged == 0} {
+    utl::error FLW 70 "no transmit stage registers found on lane $lane's crossbar clock"
   }
 
   # band over the partition's data pins
@@ -60,8 +71,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
     $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
     incr index
   }
-  utl::info FLW 68 [format "lane %d: %d cells (%.1f um2) moved into (%.2f %.2f) (%.2f %.2f)" \
-    $lane [llength $members] $area $x_min $y_min $x_max $y_max]
+  utl::info FLW 68 [format "lane %d: %d cells (%.1f um2) moved into (%.2f %.2f) (%.2f %.2f), %d stage registers left in place" \
+    $lane [llength $members] $area $x_min $y_min $x_max $y_max $staged]
 }
 
 write_db $::env(STAGE_OUTPUT)

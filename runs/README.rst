@@ -542,6 +542,15 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - the crossbar's long wires see 50% more load on the routed estimate
+   * - ``bench-stage-8``
+     - 3a5cd48, da49a67
+     - ``signoff run signoff/pcs_monitor.toml --only lock,design,bench -j 2`` with the crossbar's stage, and on copies that pair each bench with the other RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 25 with the stage; the six-register bench on the stage and the seven-register bench without it fail the workload and errors runs
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -578,6 +587,9 @@ Records of the runs that decided something:
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``
+- ``crossbar_stage_bench.rst``: the bench's transmit path at seven
+  registers for the crossbar's stage, and the fill check failing on the
+  wrong length either way
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded run of each level.

@@ -1,0 +1,54 @@
+The bench on the crossbar's stage registers
+===========================================
+
+The crossbar gained a register stage on each transmit lane (3345ad0), so a
+word now passes seven registers from the elastic-buffer read register to
+``phy_tx_data`` instead of six, and a ``LANE_MAP`` change reaches the
+crossbar output one cycle later. The testbench held the path length in
+three places: the read edge behind every buffer-fill check (edge n + 5), the
+bound on a lock's first word (20 cycles from ``phy_rx_data``) and the end of
+the window after a ``LANE_MAP`` acknowledge in which the old source may
+still show (5 cycles). All three now follow one constant of seven registers
+(3a5cd48). The reference model and the bench inputs in ``tests/cases`` hold
+no cycle count of the transmit path, so they are unchanged.
+
+The buffer-fill check is the exact one. A read edge one cycle off reads the
+fill one word high or low at every transmitted word, so a path of the wrong
+length fails the workload and errors runs. The other two are margins and do
+not fail on one cycle.
+
+Runs
+----
+
+``bench-stage-8`` ran ``signoff run signoff/pcs_monitor.toml --only
+lock,design,bench -j 2`` on the merged branch, and the same with
+``--only design,bench`` on two copies: the bench before 3a5cd48 on the RTL
+with the stage, and the present bench on the RTL without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - result
+   * - before 3a5cd48 (6 registers)
+     - without the stage
+     - 25 of 25, first-word latency 13 to 14 cycles
+   * - before 3a5cd48 (6 registers)
+     - with the stage
+     - 23 of 25, workload and errors fail
+   * - 3a5cd48 (7 registers)
+     - without the stage
+     - 23 of 25, workload and errors fail
+   * - 3a5cd48 (7 registers)
+     - with the stage
+     - 25 of 25, first-word latency 14 to 15 cycles, ``bench_line_rate_pct`` 100
+
+The first failure of each failing pair::
+
+    ERROR 2426.198 ns: lane 1: the elastic buffer held 4 words after reading the word at symbol 28286, sent on tx lane 1, expected 3
+    ERROR 2425.257 ns: lane 1: the elastic buffer held 2 words after reading the word at symbol 28286, sent on tx lane 1, expected 3 with 7 registers from the read to phy_tx_data
+
+The model's tests (``python3 -m unittest discover -s model -p
+'test_*.py'``) pass, 21 tests. The lock check had nothing to compare in this
+worktree, since the locked limits were not beside it (N/A).

@@ -279,6 +279,11 @@ clock-tree database of ``top-route-5c`` and the probe figures of
      - the floorplan check in CI (fence); placed timing of the select hop
        for lane 0 to 7 and 7 to 0; the ``clocks`` check
 
+The select hop missed on the global router's estimate (``top-route-7``,
+-275 ps before repair and -76 ps after), so the reserve cycle's register
+stage went onto every lane as planned, and the latency table has had seven
+cycles since. That change has not been through a review of its own.
+
 Cases that held: setup at SS on every boundary in both modes, the latency
 table (six cycles, unchanged), case analysis of the new muxes in both modes
 (one clock passes each, and no generated clock is needed), lockup latches at

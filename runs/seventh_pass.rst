@@ -119,8 +119,9 @@ These are the eastern lanes' crossbar wires in a new form. The latency
 table leaves room for them: data takes 6 of its 8 allowed cycles from the
 elastic-buffer read to the PHY transmit, so a register stage in the middle
 of the crossbar's path would split the crossing into two cycles. That RTL
-change, and a plan for the crossbar wires' layers and repeaters, are the
-next steps. Neither was tried in this pass.
+change came after this pass (3345ad0, its bench in
+``runs/crossbar_stage_bench.rst``) and has not yet been through the flow. A
+plan for the crossbar wires' layers and repeaters was not tried.
 
 Not run
 -------

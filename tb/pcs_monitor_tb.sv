@@ -2595,6 +2595,20 @@ module pcs_monitor_tb;
         if (!tx_synced[lane] || tx_synced_source[lane] != tx_source[lane])
           fail($sformatf("tx lane %0d is not carrying patched markers of lane %0d after the LANE_MAP change", lane, tx_source[lane]));
     end
+
+    // Transmit lane 3 switches between lanes 3 and 4 at a delay after a marker codeword that grows by one cycle
+    // each time, so that the first word of the new source meets the old source's parity words in some of the
+    // switches. Only the restart word drops the pending parity change, so a restart flag one word late XORs
+    // it into the new source's first word.
+    /* verilator unroll_disable */
+    for (int delay = 18; delay < 50; delay++) begin
+      wait_marker_sent(3);
+      core_cycles(delay);
+      write_map(delay % 2 == 0 ? (IDENTITY_MAP & ~('h7 << 9)) | (4 << 9) : IDENTITY_MAP);
+    end
+    wait_markers(8'h08, 2, 1000);
+    if (!tx_synced[3] || tx_synced_source[3] != 3)
+      fail("tx lane 3 is not carrying patched markers of lane 3 after the switches");
     expect_register(EB_FLAGS, 0);
   endtask
 

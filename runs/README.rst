@@ -551,6 +551,24 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - 25 of 25 with the stage; the six-register bench on the stage and the seven-register bench without it fail the workload and errors runs
+   * - ``probe-restart-8``
+     - 3a5cd48, 60671eb
+     - ``signoff run ... --only design,bench -j 2`` on two copies of the RTL whose ``lane_tx_restart`` marks one word early or one word late
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the bench at 3a5cd48 passes both; at 60671eb the late flag fails the crossbar run and the early flag still passes
+   * - ``bench-mutants-8``
+     - da49a67
+     - ``make mutants JOBS=2``, bench at 3a5cd48, mutant check 1,169 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 27 of 30 and 20 of 20, the same three survivors as ``bench-mutants-7``
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -588,8 +606,8 @@ Records of the runs that decided something:
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``
 - ``crossbar_stage_bench.rst``: the bench's transmit path at seven
-  registers for the crossbar's stage, and the fill check failing on the
-  wrong length either way
+  registers for the crossbar's stage, the fill check failing on the wrong
+  length either way, the restart flag's timing and the mutants
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded run of each level.

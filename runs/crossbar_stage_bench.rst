@@ -52,3 +52,48 @@ The first failure of each failing pair::
 The model's tests (``python3 -m unittest discover -s model -p
 'test_*.py'``) pass, 21 tests. The lock check had nothing to compare in this
 worktree, since the locked limits were not beside it (N/A).
+
+Restart timing
+--------------
+
+``lane_tx_restart`` must mark the first word from the new source, now one
+cycle later than before. Two copies of the RTL with the stage moved the flag
+by one word (``probe-restart-8``): compared one stage early, it marks the old
+source's last word, and compared one stage late, the new source's second
+word. The bench at 3a5cd48 passed both, because its three ``LANE_MAP``
+changes never put the switch on the old source's parity words.
+
+The crossbar run now switches transmit lane 3 between lanes 3 and 4 32
+times, each at a delay after a marker codeword one cycle longer than the
+last (60671eb). The late flag then fails::
+
+    ERROR 3001.149 ns: tx lane 3: word 0a0c03f93aba001525fa19b8c is in no recent aligned word of lane 4
+
+The early flag still passes. It only drops the parity change from the old
+source's last word, and the bench checks the parity of whole codewords
+alone, while the old source's last codeword is cut by the switch. The run
+grows from 3.0 to 7.4 us of simulated time (0.96 s to 2.56 s).
+
+Mutants
+-------
+
+``bench-mutants-8`` ran ``make mutants JOBS=2`` (``signoff run
+signoff/pcs_monitor.toml --only lock,design,bench,mutants -j 2``) on
+da49a67, with the bench at 3a5cd48. The mutant check took 1,169 s and the
+whole run 1,170 s. The draw holds one mutant in the new stage, the reset
+value of bit 3 of ``stage_side`` on transmit lane 7, which the check proved
+to change no output, so it was replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - caught, all modules
+     - caught, control logic
+   * - 3a5cd48 (``bench-mutants-8``)
+     - 27 of 30
+     - 20 of 20
+
+The three survivors are those that ``result_timing.rst`` explains: the
+64-bit incrementer's top carry level stuck at 1, the register block's busy
+flag held at 0, and lane 4's ``cw_valid`` without its reset.

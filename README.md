@@ -54,7 +54,7 @@ levels' final databases with the flow's extracted parasitics
 | line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-3`; `top-signoff-5` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, again on its rebuilds with the same timing figures and on the present bench (28 checks); top: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`), and lvs failed only on its stale pending row, since removed | `lane-signoff-3`, `lane-signoff-5`, `lane-signoff-7` at 03d1407; `top-signoff-5` |
 
 Open items with their figures stand in `signoff/pending`.

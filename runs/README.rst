@@ -569,6 +569,15 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - top 27 of 30 and 20 of 20, the same three survivors as ``bench-mutants-7``
+   * - ``bench-mutants-8b``
+     - 60671eb
+     - ``signoff run signoff/pcs_monitor.toml --only lock,design,bench,mutants -j 2``, mutant check 1,222 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 27 of 30 and 20 of 20, the same three survivors
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed

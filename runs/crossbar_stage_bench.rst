@@ -93,7 +93,11 @@ to change no output, so it was replaced.
    * - 3a5cd48 (``bench-mutants-8``)
      - 27 of 30
      - 20 of 20
+   * - 60671eb (``bench-mutants-8b``)
+     - 27 of 30
+     - 20 of 20
 
-The three survivors are those that ``result_timing.rst`` explains: the
+The run at 60671eb took 1,222 s for the mutant check, 53 s more with the
+longer crossbar run. The three survivors in both runs are those that ``result_timing.rst`` explains: the
 64-bit incrementer's top carry level stuck at 1, the register block's busy
 flag held at 0, and lane 4's ``cw_valid`` without its reset.

@@ -115,6 +115,10 @@ route's repair took it to -76.2 ps (TNS -1,437.7 ps), with no overflow:
    * - overflow
      - 0 on every layer, 1,282,904 um of wire
 
+The detailed route of that database took 4,933 s at eight threads (28 GB)
+and ended with no violation after 34 passes (18,795 after the first, 2,793,
+1,903, 141, 11 and then 4 to 1 for 28 passes), with 1,173,515 um of wire.
+
 These are the eastern lanes' crossbar wires in a new form. The latency
 table leaves room for them: data takes 6 of its 8 allowed cycles from the
 elastic-buffer read to the PHY transmit, so a register stage in the middle
@@ -126,7 +130,9 @@ plan for the crossbar wires' layers and repeaters was not tried.
 Not run
 -------
 
-The clock-tree stage ran before the scan crossing bound existed, so its
+The routed ECO stage was started on the routed database as the session
+ended and has no figure here. The clock-tree stage ran before the scan
+crossing bound existed, so its
 repair still saw those paths. The global route and later stages were run by
 hand on that database, so ``make`` will run the top again from its scan
 stage. The top's sign-off, the own scripts and ``make signoff`` in one go

@@ -526,7 +526,7 @@ and DRC have no figure before the clock tree and routing stages.
      - core_clk top registers at 662 ps before balance, the partitions' at 585 ps, mean 669 ps
    * - ``top-route-7``
      - 7bbfc67 (clock tree), 5ad4fb0 (global route on)
-     - clock tree again from ``top-cts-7a``'s placement with the new clock roots (1,385 s); global route by hand on that database with the scan crossing bound (2,978 s); detailed route (4,933 s, 28 GB, 34 passes)
+     - clock tree again from ``top-cts-7a``'s placement with the new clock roots (1,385 s); global route by hand on that database with the scan crossing bound (2,978 s); detailed route (4,933 s, 28 GB, 34 passes); the ECO stage's repair on the routed wires' extraction (before it: setup -119.6 ps, hold -88.2 ps shift and -18.5 ps functional at FF, 115 slew violations; 66 slew and 318 hold buffers), stopped in its incremental detailed route
      - -76.2 (global route; -275.1 before its repair on the routed estimate)
      - -1,437.7
      - +0.6 functional, -53.2 shift (FF, global route); 4,449 hold buffers at the tree

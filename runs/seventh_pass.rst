@@ -117,7 +117,7 @@ route's repair took it to -76.2 ps (TNS -1,437.7 ps), with no overflow:
 
 The detailed route of that database took 4,933 s at eight threads (28 GB)
 and ended with no violation after 34 passes (18,795 after the first, 2,793,
-1,903, 141, 11 and then 4 to 1 for 28 passes), with 1,173,515 um of wire.
+1,903, 141, 11 and then 4 to 1 for 28 passes), with 1,173,514 um of wire.
 
 These are the eastern lanes' crossbar wires in a new form. The latency
 table leaves room for them: data takes 6 of its 8 allowed cycles from the
@@ -130,8 +130,20 @@ plan for the crossbar wires' layers and repeaters was not tried.
 Not run
 -------
 
-The routed ECO stage was started on the routed database as the session
-ended and has no figure here. The clock-tree stage ran before the scan
+The routed ECO stage (``flow/pcs_monitor/eco.tcl``, by hand) ran its
+first part as the session ended. On the routed wires' own extraction, the
+top's view with the partitions' models read, before its repair::
+
+    worst slack min -88.16
+    worst slack max -119.57
+    shift hold at FF: u_lane_crossbar/tx_status[5] -88.16, tx_restart[2] -75.91
+    functional hold at FF: u_lane_crossbar/tx_status[5] -18.46, csr_rdata[16] (output) -8.57
+    [INFO RSZ-0034] Found 115 slew violations.
+
+Its repair inserted 66 buffers for slew (13 cells resized) and 318 hold
+buffers for 347 endpoints, not all within the margin (RSZ-0064), and its
+incremental detailed route had not ended when the session's runs stopped,
+so there is no figure after the repair and no final database. The clock-tree stage ran before the scan
 crossing bound existed, so its
 repair still saw those paths. The global route and later stages were run by
 hand on that database, so ``make`` will run the top again from its scan

@@ -91,7 +91,9 @@ Open:
   384 ps before). Its global route has no overflow and functional hold of
   +0.6 ps at FF, but functional setup reads -76.2 ps after repair on the
   crossbar's lane-to-lane paths, which cross the die within one cycle now
-  that the crossbar's registers stand over their partitions. A register
+  that the crossbar's registers stand over their partitions. Routed with no
+  violation, it read -119.6 ps of setup and -88.2 ps of shift hold on its
+  extracted wires before the ECO repair, which did not finish. A register
   stage on each transmit lane, left to the placer between the bands, now
   splits those paths at the cost of one cycle (7 of the 8 allowed from the
   elastic-buffer read to PHY transmit). It has not yet been through the

@@ -132,8 +132,14 @@ utl::info FLW 64 "repair on extracted parasitics: $added cells added, $resized r
 global_route -end_incremental -allow_congestion
 
 # routing of the change
-detailed_route -output_drc ${base}_drc.rpt -output_maze ${base}_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
+# With nothing touched the router is not run: its first pass walks the whole
+# die even when no net lacks wires.
+if {$touched > 0} {
+  detailed_route -output_drc ${base}_drc.rpt -output_maze ${base}_maze.log \
+    -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
+} else {
+  utl::info FLW 71 "repair on extracted parasitics changed no net, so nothing is routed again"
+}
 check_antennas
 
 # filler

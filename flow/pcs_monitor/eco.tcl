@@ -8,7 +8,7 @@
 # global router's estimate (lane-hold-probe-3, top-signoff-5), and slew over
 # the limit at 244 pins at SS that the last repair, on estimated wires, had
 # not seen. This stage extracts the routed top, repairs slew and
-# capacitance, then hold at FF in both modes with the partitions' clock
+# capacitance, then setup at SS and hold at FF in both modes with the partitions' clock
 # pins given the derates that their fast model leaves out, and routes the
 # change: new and resized cells only, with the wires of every net whose pins
 # changed or moved taken off and routed again.
@@ -94,6 +94,11 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design {*}$eco_repair_design_arguments
+# Setup as well: the routed and extracted top-route-8 read -95.0 ps on the
+# crossbar's stage registers, +3.0 ps at global route, and its slew
+# repair alone does not recover that.
+# The margin is small, since sign-off reads the same extracted wires.
+repair_timing -setup -repair_tns 100 -setup_margin 5
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }

@@ -139,9 +139,57 @@ global_route -end_incremental -allow_congestion
 # routing of the change
 # With nothing touched the router is not run: its first pass walks the whole
 # die even when no net lacks wires.
+# The router can stop with DRT-1231 on a pin of a cell that the repair did
+# not touch, when a new cell beside it leaves its old wires no way in
+# (top-route-8: the SE pin of a crossbar stage register, in the third pass).
+# The wires of that cell's nets are then taken off too and the route runs
+# again, at most three times. The router prints the pin to this stage's log
+# only, so the log is read for it.
+proc access_failures {log seen} {
+  set found {}
+  if {![file readable $log]} {
+    return $found
+  }
+  set file [open $log]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line [lrange $lines $seen end] {
+    if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst pin]} {
+      lappend found $inst
+    }
+  }
+  return [list [llength $lines] [lsort -unique $found]]
+}
 if {$touched > 0} {
-  detailed_route -output_drc ${base}_drc.rpt -output_maze ${base}_maze.log \
-    -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
+  set log [file rootname $::env(STAGE_OUTPUT)].log
+  lassign [access_failures $log 0] seen
+  for {set try 0} {1} {incr try} {
+    if {![catch {detailed_route -output_drc ${base}_drc.rpt -output_maze ${base}_maze.log \
+      -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1} message]} {
+      break
+    }
+    lassign [access_failures $log $seen] seen failed
+    if {$try >= 3 || ![llength $failed]} {
+      utl::error FLW 72 "detailed route of the change failed: $message"
+    }
+    set freed 0
+    foreach name $failed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 73 "no cell $name, named by DRT-1231"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr freed
+        }
+      }
+    }
+    utl::info FLW 74 "DRT-1231 on [llength $failed] untouched cells: wires of $freed nets taken off, routing again"
+  }
 } else {
   utl::info FLW 71 "repair on extracted parasitics changed no net, so nothing is routed again"
 }

@@ -36,52 +36,10 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # data ports
 # The flops behind the PHY, flag and register ports shift on scan_clk. Half
 # the period each way, with the functional hold figures.
-set data_inputs [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set data_inputs [get_ports {phy_rx_data_* csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set data_outputs [get_ports {fec_degraded[*] csr_ack csr_rdata[*] csr_error}]
 set_input_delay {*}$scan_outside -max 5000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
-# The PHY's receive data count from their own capture registers, as in the
-# functional mode, where each lane's inputs count from the mean arrival of
-# rx_clk_N at those registers. In shift mode the capture registers are
-# clocked with the partitions' registers, which they feed, and stand 168 ps
-# after the mean of all scan_clk registers at FF (top-route-8, routed and
-# extracted): counted from that mean, the inputs' hold took hold buffers on
-# all 800 inputs, 56 ps short after the routed repair.
-proc at_group_mean {clock pattern} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    return [list -clock $name]
-  }
-  set group {}
-  set times {}
-  dict for {pin corners} $pins {
-    if {[string match $pattern [string map {\\ ""} [sta::get_full_name $pin]]]} {
-      dict set group $pin $corners
-      dict for {corner time} $corners {
-        dict lappend times $corner $time
-      }
-    }
-  }
-  if {![dict size $group]} {
-    error "at_group_mean: no $name register matches $pattern"
-  }
-  set group_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  set ranked {}
-  dict for {pin corners} $group {
-    set off 0
-    dict for {corner time} $corners {
-      set off [expr {max($off, abs($time - [dict get $group_means $corner]))}]
-    }
-    lappend ranked [list $off [sta::get_full_name $pin] $pin]
-  }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-  return [list -clock $name -reference_pin $pin]
-}
-foreach lane {0 1 2 3 4 5 6 7} {
-  set rx_outside [at_group_mean scan_clk "receive?$lane?.u_rx_capture/*"]
-  set_input_delay {*}$rx_outside -max 5000 [get_ports "phy_rx_data_$lane\[*\]"]
-  set_input_delay {*}$rx_outside -min 0 [get_ports "phy_rx_data_$lane\[*\]"]
-}
 set_output_delay {*}$scan_outside -max 5000 [get_ports {phy_tx_data_*}]
 set_output_delay {*}$scan_outside -min -30 [get_ports {phy_tx_data_*}]
 set_output_delay {*}$scan_outside -max 5000 $data_outputs

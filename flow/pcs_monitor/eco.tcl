@@ -18,10 +18,6 @@ read_db $::env(STAGE_INPUT)
 set base [file rootname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 read_corners $repair_modes
-set ::clock_tree_built 1
-read_constraints $project/constraints/$level.func.sdc
-free_scan_controls
-read_repair_modes
 source $kit/setRC.tcl
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_dont_use $dont_use
@@ -51,6 +47,17 @@ file delete \[\[ord::get_db_block\] getName\].totCap"
 }
 extract $::env(STAGE_INPUT) ${base}_routed.spef
 read_spef ${base}_routed.spef
+
+# The constraints come after the parasitics, as in sign-off, since the port
+# budgets count from the register nearest the mean clock arrival, chosen as
+# the SDC is read. Read before the wires, on top-route-8's routed top, the
+# shift mode's reference stood 38 ps early at FF (506.8 against 544.6 ps),
+# and the PHY inputs' hold read -55.9 ps where sign-off's order gives
+# -18.2 ps.
+set ::clock_tree_built 1
+read_constraints $project/constraints/$level.func.sdc
+free_scan_controls
+read_repair_modes
 
 # the partitions' clock pins: hold uncertainty of the SDC's clocks plus the
 # derates that the partition's fast model leaves out (partition_hold.tcl);

@@ -109,7 +109,47 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }
+set hold_mend_cell HB4xp67_ASAP7_75t_R
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# What the hold repair leaves (RSZ-0064) gets a delay cell before the
+# endpoint, where setup has room for it. On top-route-8 the repair left the
+# PHY inputs of the receive capture registers in shift mode at -17.7 ps
+# (TNS -352 ps), with about 100 ps of functional setup to spare.
+proc mend_hold {cell margin setup_room rounds} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The endpoints' names are taken before any other query, which frees
+    # the paths of the last one.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin * 1e-12}]] {
+      set name [get_full_name [$path pin]]
+      if {[get_ports -quiet $name] eq ""} {
+        lappend ends $name
+      }
+    }
+    set pins {}
+    set crowded 0
+    foreach name [lsort -unique $ends] {
+      set setup [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1]
+      if {[llength $setup] && [[lindex $setup 0] slack] < $setup_room * 1e-12} {
+        incr crowded
+        continue
+      }
+      lappend pins $name
+    }
+    utl::info FLW 75 "hold left after the repair, round $round: a $cell before [llength $pins] pins, $crowded left for lack of setup room"
+    if {![llength $pins]} break
+    foreach name $pins {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name hold_mend_$added -net_name hold_mend_net_$added
+      incr added
+    }
+  }
+  return $added
+}
+mend_hold $hold_mend_cell $hold_margin 60 2
 set_dont_use $dont_use
 set locked {}
 dict for {name master} $masters {

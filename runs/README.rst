@@ -578,6 +578,42 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - top 27 of 30 and 20 of 20, the same three survivors
+   * - ``top-route-8``
+     - 857bb3a (through the detailed route), df77092 (ECO)
+     - top from synthesis with the crossbar's stage on ``lane-route-7``'s views, twelve threads, by make: clock tree 1,761 s, global route 1,540 s, detailed route 3,391 s (28.8 GB, no violation, 1,145,006 um); the ECO stage at 4e440ee stopped by DRT-1231 in its route, at 78f2600 stopped while routing again, at df77092 still routing when the session's runs ended
+     - +3.6 (tree), +3.0 (global route), -95.0 routed and extracted, +5.0 after the ECO's setup repair
+     - -49,698 before the ECO's repair (routed, extracted)
+     - 4,424 hold buffers at the tree; global route -3.1 functional, -41.3 shift (FF); routed -30.0 functional, -107.0 shift; after the ECO's repair -17.7 (shift, PHY inputs, RSZ-0064)
+     - 0
+     - 0 (detailed route)
+     - core_clk 563 to 682 ps after the tree (skew 119 ps), 589 to 696 ps at global route; rx_clk 359 to 363 ps mean, skew 44 to 47 ps
+   * - ``top-cts-8a``
+     - 857bb3a and an uncommitted change
+     - the clock tree on ``top-route-8``'s placement with each crossbar clock mux moved beside its tap, three threads, stopped after the balance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the move came after the lanes' trees were built, so it only lengthened the muxes' output wires (lanes 0 and 7 at 698 and 686 ps); no test of the idea
+   * - ``top-cts-8b``
+     - 857bb3a and an uncommitted change
+     - the clock tree on ``top-route-8``'s placement with each partition delayed at its own pin, three threads, stopped in its repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every crossbar lane within a chain step of its target, but core_clk 567 to 697 ps before repair (skew 130 ps, 118 ps on the pass's own tree); not taken
+   * - ``ref-order-8``
+     - df77092
+     - ``top-route-8``'s routed database with the ECO's extraction, the shift SDC read before and after the parasitics
+     - 
+     - 
+     - PHY input hold in shift mode at FF: -55.9 ps (reference register at 506.8 ps) and -18.2 ps (at 544.6 ps)
+     - 
+     - 
+     - the delay-cell mend of 6c74bef tried on the same session: 1,086 cells, hold -107.0 to -47.5 ps, setup unchanged
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -611,6 +647,10 @@ Records of the runs that decided something:
 - ``seventh_pass.rst``: the top's clock roots (``core_clk`` at 594 ps and
   ``rx_clk_N`` at 357 ps at the tree), the scan lockup crossings bounded,
   and the crossbar's die-crossing paths at global route
+- ``eighth_pass.rst``: the crossbar's stage through the flow (setup at
+  global route and routed), the routed ECO with its setup repair, the
+  router's DRT-1231 on an untouched cell, the shift-mode reference chosen
+  before the parasitics, and two probes of the ``core_clk`` skew
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``

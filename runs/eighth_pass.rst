@@ -58,26 +58,63 @@ partitions' models)::
     shift hold at FF             receive[3].u_rx_capture/data_out[98] -91.38 (PHY inputs)
     [INFO RSZ-0034] Found 78 slew violations.
 
-The first run of the ECO stage (slew and hold only) inserted 661 hold
-buffers and left -55.94 ps on ``receive[3].u_rx_capture/data_out[8]``
+The first run of the ECO stage (857bb3a: slew and hold only) inserted 661
+hold buffers and left -55.94 ps on ``receive[3].u_rx_capture/data_out[8]``
 (RSZ-0064); setup was not in its repair. It was stopped during its routing.
-The path shows the cause::
+The path::
 
-    clock network delay (propagated)   506.8   input external delay 0, scan_clk mean
+    clock network delay (propagated)   506.8   input external delay 0, reference register
     phy_rx_data_3[8] ... hold buffers  623.3   data arrival
     clock network delay (propagated)   674.7   capture register's clock
     slack                              -55.9
 
 In shift mode the receive capture registers are clocked with the
-partitions' registers that they feed, 168 ps after the mean of all
-``scan_clk`` registers at FF, and the PHY inputs were timed from that mean.
-Each lane's PHY inputs are now timed from the mean arrival at their own
-capture registers, as in the functional mode (4e440ee), and the ECO stage
-repairs setup at a 5 ps margin between its slew and hold repairs.
+partitions' registers that they feed, after the mean of all ``scan_clk``
+registers. The PHY inputs were then timed from each lane's capture
+registers (4e440ee) and the ECO stage given a setup repair at a 5 ps
+margin. The second run (4e440ee) repaired slew (60 buffers in 73 nets),
+setup from -95.0 ps to +5.0 ps by resizing (181 cells, 137 of them to a
+faster Vt) and hold to +5.0 ps with 790 buffers, and sent 2,857 nets to
+the router, which stopped in its third pass::
 
-The second run (4e440ee): 60 buffers in 73 nets for slew, setup from
--95.0 ps to +5.0 ps by resizing (181 cells, 137 of them to a faster Vt),
-and hold to +5.0 ps with 790 buffers; 2,857 nets routed again.
+    [ERROR DRT-1231] Pin u_lane_crossbar/transmit_lane\[2\].stage_status\[0\]$_SDFF_PN0_/SE does not have access point
+
+on a register that the repair had not touched. The stage now takes the
+wires of such a cell's nets off and routes again (78f2600); its third run
+did so (``FLW-0074 ... wires of 4 nets taken off, routing again``) and was
+stopped in that second route, for the reason below.
+
+The per-lane reference was the wrong fix. Sign-off's shift-mode rule for
+every port counts port delays from the clock's mean arrival, and the cause
+lay in the flow: its sessions read the SDC before any parasitics, so the
+register nearest the mean (the port delays' ``-reference_pin``) was chosen
+on clocks without wires. On this routed top, with the same extraction
+(``ref-order-8``)::
+
+    SDC read before the parasitics:  reference at 506.8 ps (FF), slack -55.9 ps
+    parasitics read first:           reference at 544.6 ps (FF), slack -18.2 ps
+
+Sign-off reads the parasitics first. The shift SDC is back to the mean
+reference, and the ECO stage reads its constraints after its extraction
+(df77092). The clock tree and global route stages still read the SDC
+before their parasitic estimate.
+
+The fourth run (df77092, by make, so that every stage before it matches its
+inputs again) repaired slew as before (60 buffers), setup to +5.0 ps (180
+cells resized) and hold with 93 buffers, and left the PHY inputs at
+-17.7 ps (TNS -352 ps, RSZ-0064), each with about 100 ps of functional
+setup to spare. What the repair leaves now gets a delay cell before the
+endpoint where setup has 60 ps of room (6c74bef). Tried on the routed
+database before any repair, in the ``ref-order-8`` session: 1,086 cells
+in two rounds, hold from -107.0 to -47.5 ps, setup unchanged at -95.0 ps,
+53 endpoints left for lack of setup room. It has not run in the flow.
+
+The fourth run's router stopped again with DRT-1231 on the same SE pin in
+its third pass; the stage took that cell's four nets' wires off and
+started routing again (``FLW-0074``), a whole second route of the change
+(its first pass alone about 18 minutes at twelve threads). A cheaper cure,
+taking off beforehand the wires of cells that abut a new cell, was not
+tried.
 
 ``core_clk`` skew
 -----------------
@@ -114,3 +151,12 @@ The skew over the top's own registers stays over 100 ps; the cause is the
 spread of the crossbar lanes' clock trees at the ends of the die, where the
 stage registers stand up to 240 um from the output registers of the same
 lane.
+
+Not run
+-------
+
+The top's final database, views, sign-off and own scripts of this
+structure; ``scripts/sram_clock_targets.tcl``; ``make signoff`` in one go.
+The ECO stage's fourth run was in its second route when the session's
+runs ended. ``make -C flow top-final`` reruns only the ECO stage and what
+follows on this pass's routed database.

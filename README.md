@@ -98,9 +98,19 @@ Open:
   splits those paths at the cost of one cycle (7 of the 8 allowed from the
   elastic-buffer read to PHY transmit). It has not yet been through the
   flow, and the top has no sign-off figure on this structure yet.
+- The eighth pass (`runs/eighth_pass.rst`, `top-route-8`) took the
+  crossbar's stage through the flow. Setup closes to global route (+3.0 ps,
+  against -76.2 ps without the stage), reads -95.0 ps on the routed and
+  extracted top and +5.0 ps after the routed ECO's new setup repair. The
+  ECO's hold repair left the PHY inputs of the receive capture registers at
+  -17.7 ps in shift mode; the flow had also read its SDC before any
+  parasitics, which chose the shift-mode reference register 38 ps early.
+  Both are now handled in the ECO stage (df77092, 6c74bef), not yet run.
+  The top has no final database or sign-off figure on this structure.
+  `core_clk` skew is 119 ps after the top's tree (target 100 ps).
 - `make signoff` has not yet run to its end in one session (see below).
 
-`runs/seventh_pass.rst` records the last pass, and `runs/sixth_pass.rst`,
+`runs/eighth_pass.rst` records the last pass, and `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.

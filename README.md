@@ -32,11 +32,11 @@ levels' final databases with the flow's extracted parasitics
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top -29.75 ps (1 of 17,353 endpoints, the core reset synchronizer to `result_degree[24]`); flat -29.7 ps (the same endpoint) | `lane-signoff-3`; `top-signoff-5`; `budgets-final-5` |
+| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top -29.75 ps (1 of 17,353 endpoints, the core reset synchronizer to `result_degree[24]`); flat -29.7 ps (the same endpoint); with the crossbar's stage, the flow's own figures: top +3.0 ps at global route, -95.0 ps routed and extracted, +5.0 ps after the ECO's setup repair, no final database yet | `lane-signoff-3`; `top-signoff-5`; `budgets-final-5`; `top-route-8` at 857bb3a and df77092 |
 | hold, functional mode | slack >= 0 at every corner | partition +29.1 ps (SS), +10.7 ps (FF); top -20.8 ps (TT, 29 endpoints), -39.1 ps (FF, 153, the crossbar to the partitions' `lane_tx_data` pins); flat -5.1 ps (SS, 3), -46.5 ps (FF, 191) | same runs |
 | hold, shift mode | slack >= 0 at every corner | partition +30.0 ps (SS), +2.2 ps (FF); top -32.6 ps (SS, 22), -38.1 ps (TT, 120), -54.0 ps (FF, 708, the receive capture registers to the partitions' `phy_rx_data`); flat -9.9 ps (SS), -65.5 ps (FF, 842, the partitions' receive ports) | same runs |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +168.3 ps (functional), +557.4 ps (shift) | `budgets-final-5` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 530 to 664 ps, mean 594 ps (211 of 10,088 registers outside 595 +/- 50 ps), skew 134 ps; top's own registers 610 ps mean, 128 ps skew after its tree; on the shared lane taps with the new clock roots, 594 ps mean after balance, 562 to 690 ps (mean 608 ps, skew 128 ps) after the tree's repair and 603 to 720 ps (mean 651 ps, skew 117 ps) on the global router's estimate, top's view with the partitions' models; no flat figure yet | `budgets-final-5`; `top-route-5`; `top-route-7` at 7bbfc67 |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 530 to 664 ps, mean 594 ps (211 of 10,088 registers outside 595 +/- 50 ps), skew 134 ps; top's own registers 610 ps mean, 128 ps skew after its tree; on the shared lane taps with the new clock roots, 594 ps mean after balance, 562 to 690 ps (mean 608 ps, skew 128 ps) after the tree's repair and 603 to 720 ps (mean 651 ps, skew 117 ps) on the global router's estimate, top's view with the partitions' models; no flat figure yet; with the crossbar's stage 563 to 682 ps (mean 611 ps, skew 119 ps) after the tree's repair and 589 to 696 ps (skew 107 ps) at global route, top's view | `budgets-final-5`; `top-route-5`; `top-route-7` at 7bbfc67; `top-route-8` at 857bb3a |
 | `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 317 to 414 ps, mean 339 to 341 ps (1 lockup latch of 2,626 registers outside), skew 86 to 96 ps, missed; with one port buffer per receive clock, 356 to 357 ps at the tree and 370 to 371 ps (skew 45 ps) on the global router's estimate, top's view; no flat figure yet | `budgets-final-5`; `top-route-7` at 7bbfc67 |
 | partition's own insertion | what the top leaves it | `core_clk` 217 ps, `rx_clk` 295 ps, `scan_clk` 360 ps from its pins (final slow model) | `lane-route-3` |
 | scheduled offsets | within 120 ps, none on partition ports; SRAM clocks about 80 ps early | after the top's tree SRAMs 0 and 1 64 ps late, SRAMs 2 and 3 26 to 28 ps early, SRAMs 4 to 7 98 to 160 ps early; flat SRAMs 4 to 7 121 to 170 ps over the 120 ps limit; the solver needs none | `top-route-5`; `budgets-final-5` |

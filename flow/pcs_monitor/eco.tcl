@@ -120,10 +120,11 @@ proc mend_hold {cell margin setup_room rounds} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     # The endpoints' names are taken before any other query, which frees
-    # the paths of the last one.
+    # the paths of the last one. The margin is in the SDC's unit (ps) and a
+    # path's slack in seconds.
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin * 1e-12}]] {
+      -slack_max $margin] {
       set name [get_full_name [$path pin]]
       if {[get_ports -quiet $name] eq ""} {
         lappend ends $name

@@ -107,7 +107,8 @@ setup to spare. What the repair leaves now gets a delay cell before the
 endpoint where setup has 60 ps of room (6c74bef). Tried on the routed
 database before any repair, in the ``ref-order-8`` session: 1,086 cells
 in two rounds, hold from -107.0 to -47.5 ps, setup unchanged at -95.0 ps,
-53 endpoints left for lack of setup room. It has not run in the flow.
+53 endpoints left for lack of setup room. That trial read its 5 ps margin
+as 0 ps (the margin was given in seconds; fixed in 1fd7eb0). It has not run in the flow.
 
 The fourth run's router stopped again with DRT-1231 on the same SE pin in
 its third pass; the stage took that cell's four nets' wires off and

@@ -3,8 +3,9 @@
 # (address, write data and enables) and out of its read data. Moving an
 # SRAM's clock later by x ps gives its inputs x ps more setup and x ps less
 # hold, and its read data x ps less setup and x ps more hold. The target
-# balances the two setup slacks within the hold slacks and the 120 ps limit
-# on a scheduled offset.
+# balances the two setup slacks within the hold slacks and within the 120 ps
+# limit on a scheduled offset less a 20 ps guard, which leaves room for the
+# tree's scatter from the clock tree to the routed top.
 #
 # ODB=database SPEF=parasitics [OUT=folder] openroad -no_init -exit scripts/sram_clock_targets.tcl
 set project [file normalize [file dirname [info script]]/..]
@@ -13,6 +14,7 @@ set ::env(LEVEL) pcs_monitor
 source $project/flow/scripts/common.tcl
 
 set offset_limit 120
+set offset_guard 20
 set hold_floor 5
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$project/build/budgets"}]
 file mkdir $out
@@ -58,7 +60,7 @@ set report [open $out/sram_clock_targets.rpt w]
 puts $report [format "registers' mean core_clk arrival at SS %.1f ps" $balanced]
 puts $report [format "%-44s %8s %8s %8s %8s %8s %8s %8s" sram offset in_setup in_hold rd_setup rd_hold shift target]
 set failed 0
-foreach sram [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]]] {
+foreach sram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {get_full_name $cell}]] {
   set inputs [get_pins -quiet [list $sram/addr_in* $sram/wd_in* $sram/we_in $sram/ce_in]]
   set outputs [get_pins -quiet $sram/rd_out*]
   set in_setup [worst to $inputs max ss]
@@ -77,7 +79,8 @@ foreach sram [lsort [get_full_name [get_cells -hierarchical -filter "ref_name ==
   set shift [expr {($rd_setup - $in_setup) / 2.0}]
   set shift [expr {min($shift, $in_hold - $hold_floor)}]
   set shift [expr {max($shift, $hold_floor - $rd_hold)}]
-  set shift [expr {min(max($shift, -$offset_limit - $offset), $offset_limit - $offset)}]
+  set reach [expr {$offset_limit - $offset_guard}]
+  set shift [expr {min(max($shift, -$reach - $offset), $reach - $offset)}]
   set target [expr {$offset + $shift}]
   puts $report [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $sram $offset $in_setup $in_hold $rd_setup $rd_hold $shift $target]
 }

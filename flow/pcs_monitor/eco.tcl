@@ -46,6 +46,12 @@ file delete \[\[ord::get_db_block\] getName\].totCap"
   file delete $script
 }
 extract $::env(STAGE_INPUT) ${base}_routed.spef
+# Placement estimates first, so that a net that the repair adds or changes
+# has a wire of its own: with the extraction alone the repair sized its new
+# nets on wire load models (EST-0027), and on top-route-8 its slew buffers
+# came out at 320 to 370 ps of slew and setup at -61.1 ps once routed. The
+# extraction then replaces the estimate on every net that it holds.
+estimate_parasitics -placement
 read_spef ${base}_routed.spef
 
 # The constraints come after the parasitics, as in sign-off, since the port
@@ -86,6 +92,23 @@ proc net_pins {} {
   }
   return $found
 }
+
+# the clock nets' non-default rule
+# The tree routes its upper clock nets under a non-default rule. In the
+# route of the change on top-route-8 the router took up 231 clock nets that
+# the repair had not touched, 213 of them under the rule, and ended with 913
+# markers, nearly all spacing between those nets and the supply rails on M1
+# and M2, that 60 more passes did not clear. Their wires are kept and the
+# rule is taken off, so that the router holds them to the default rule like
+# any other routed net.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 76 "$ruled clock nets leave their non-default rule for the route of the change"
 
 # repair
 # Only new and resized cells move: every other placed standard cell is

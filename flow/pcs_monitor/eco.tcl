@@ -22,6 +22,26 @@ source $kit/setRC.tcl
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_dont_use $dont_use
 
+# the clock nets' non-default rule
+# The tree routes its upper clock nets under a non-default rule. In the
+# route of the change on top-route-8 the router took up 231 clock nets that
+# the repair had not touched, 213 of them under the rule, and ended with 913
+# markers, nearly all spacing between those nets and the supply rails on M1
+# and M2, that 60 more passes did not clear. Their wires are kept and the
+# rule is taken off, so that the router holds them to the default rule like
+# any other routed net. This comes before the
+# placement estimates, since a net changed after them leaves the estimator
+# inconsistent (EST-0104).
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 76 "$ruled clock nets leave their non-default rule for the route of the change"
+remove_fillers
+
 # parasitics of the routed wires, as the final stage extracts them
 # Extraction rewrites every wire it reads and drops the router's patches,
 # which the detailed route would then have to mend on every net (on the
@@ -93,27 +113,10 @@ proc net_pins {} {
   return $found
 }
 
-# the clock nets' non-default rule
-# The tree routes its upper clock nets under a non-default rule. In the
-# route of the change on top-route-8 the router took up 231 clock nets that
-# the repair had not touched, 213 of them under the rule, and ended with 913
-# markers, nearly all spacing between those nets and the supply rails on M1
-# and M2, that 60 more passes did not clear. Their wires are kept and the
-# rule is taken off, so that the router holds them to the default rule like
-# any other routed net.
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-utl::info FLW 76 "$ruled clock nets leave their non-default rule for the route of the change"
-
 # repair
 # Only new and resized cells move: every other placed standard cell is
-# locked around the detailed placement, and placed again after it.
-remove_fillers
+# locked around the detailed placement, and placed again after it. The
+# fillers went before the estimates.
 set before [net_pins]
 set masters {}
 foreach inst [$block getInsts] {
@@ -128,7 +131,10 @@ repair_design {*}$eco_repair_design_arguments
 # crossbar's stage registers, +3.0 ps at global route, and its slew
 # repair alone does not recover that.
 # The margin is small, since sign-off reads the same extracted wires.
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# No buffer is taken out of a routed net: with the global router's
+# incremental state open, the first such move stopped the stage with
+# GRT-0703 (no segment of the routing reaches the pin).
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }

@@ -127,6 +127,9 @@ $(eval $(call stage,pcs_monitor,routed,$(SCRIPTS)/detail_route.tcl,$(TOP)/global
 # slew and hold repair on the routed top's extracted parasitics, and the
 # routing of the change
 $(eval $(call stage,pcs_monitor,eco,$(PROJECT_DIR)/flow/pcs_monitor/eco.tcl,$(TOP)/routed.odb,$(TOP_SDC) $(LANE_VIEWS) $(PROJECT_DIR)/flow/pcs_monitor/partition_hold.tcl))
+# setup repair on the routed change's own extraction by threshold-voltage
+# swaps, which keep every pin and wire
+$(eval $(call stage,pcs_monitor,vt_swap,$(PROJECT_DIR)/flow/pcs_monitor/vt_swap.tcl,$(TOP)/eco.odb,$(TOP_SDC) $(LANE_VIEWS) $(PROJECT_DIR)/flow/pcs_monitor/partition_hold.tcl))
 
 $(TOP)/shift.hash: $(TOP)/global_place.odb $(LANE_VIEWS) FORCE
 	$(call hash,$(SCRIPTS)/constraints.tcl $(TOP)/global_place.odb $(TOP_SDC) $(LANE_VIEWS) $(COMMON))
@@ -134,7 +137,7 @@ $(TOP)/shift.hash: $(TOP)/global_place.odb $(LANE_VIEWS) FORCE
 $(TOP)/shift.checked: $(TOP)/shift.hash
 	$(call openroad,pcs_monitor,shift,$(SCRIPTS)/constraints.tcl,$(TOP)/global_place.odb)
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-check top-early top-cts top-global-route top-route top-eco
+.PHONY: top-synth top-floorplan top-global-place top-place top-check top-early top-cts top-global-route top-route top-eco top-vt-swap
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/grid.odb
 top-global-place: $(TOP)/global_place.odb $(TOP)/shift.checked
@@ -143,6 +146,7 @@ top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
+top-vt-swap: $(TOP)/vt_swap.odb
 
 top-check: $(TOP)/placed.odb
 	cd $(PROJECT_DIR) && LEVEL=pcs_monitor ODB=$(TOP)/placed.odb openroad -no_init -exit scripts/check_floorplan.tcl

@@ -93,7 +93,7 @@ $(eval $(call views,pcs_lane))
 # The partition's GDS comes in through a copy without the kit's cells and
 # with its own via names ('gds.py block'). The kit has no layout for the
 # SRAM, so its cell stays empty, as in the stock flow.
-$(eval $(call final,pcs_monitor,eco))
+$(eval $(call final,pcs_monitor,vt_swap))
 $(eval $(call gds,pcs_monitor,$(KIT)/lef/fakeram_256x64.lef $(LANE_FINAL)/views/pcs_lane.lef,$(BUILD)/pcs_monitor/pcs_lane.gds,fakeram_256x64))
 
 $(BUILD)/pcs_monitor/pcs_lane.gds: $(LANE_FINAL)/final.gds $(SCRIPTS)/gds.py

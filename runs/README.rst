@@ -614,6 +614,78 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - the delay-cell mend of 6c74bef tried on the same session: 1,086 cells, hold -107.0 to -47.5 ps, setup unchanged
+   * - ``sram-targets-9``
+     - 372f4a8
+     - ``scripts/sram_clock_targets.tcl`` on ``top-route-8``'s routed database with the ECO stage's extraction, two threads
+     - 
+     - 
+     - SRAM inputs' hold at FF 2.0 to 30.9 ps, read data's 143.9 to 196.2 ps
+     - 
+     - 
+     - built offsets 15 to 100 ps early; inputs' setup slack 479 to 561 ps, read data's 123 to 197 ps; every target 100 ps early (the reach of 120 ps less 20)
+   * - ``top-eco-9a``
+     - c347510
+     - the ECO stage on ``top-route-8``'s routed database, twelve threads, by make, with final and GDS: 6,107 s, 34.1 GB; DRT-1231 on the same SE pin, routed again, 913 markers left after 64 passes
+     - +5.0 after the repair, -61.1 routed and extracted
+     - 
+     - -17.7 after the hold repair (93 buffers), +3.0 after the mend (58 cells) and the route, both modes, every corner
+     - 
+     - 913 router markers (802 metal spacing, mostly clock nets under CTS_NDR_0 against the rails on M1 and M2)
+     - 29 slew violations routed (worst 370 ps, lane 0's word selects behind one new BUFx2); 231 untouched clock nets rerouted by the router
+   * - ``top-eco-9b``, ``top-eco-9c``
+     - 372f4a8 with the changes of e840ee8 in part
+     - the ECO stage with placement estimates under the extraction: stopped at its first repair with EST-0104 (the clock nets' rule taken off after the estimates, and the fillers removed after them), then in its setup repair with GRT-0703 (a buffer removal in a routed net)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both fixed in the stage before the next run: the rule and the fillers go first, and the setup repair removes no buffer
+   * - ``top-eco-9d``
+     - e840ee8
+     - the ECO stage on ``top-route-8``'s routed database, twelve threads, by make: 2,184 s, 33.2 GB; the route of the change in five passes to no marker, no DRT-1231
+     - +5.1 after the repair, -68.66 routed and extracted (crossbar stage registers of lanes 0 and 1; receive capture registers of lanes 0 to 3 at up to -20.1)
+     - -3,863
+     - +0.26 (both modes, every corner), after 978 hold buffers and 266 mend cells
+     - 
+     - 0 (route of the change)
+     - no slew or capacitance violation routed; 1,326 cells added, 92 resized, 2,890 nets routed again
+   * - ``top-vt-9a``
+     - an uncommitted first version of 5adaa00's stage
+     - the threshold-voltage stage on ``top-eco-9d``'s database, every candidate of a round swapped at once with a 15 ps hold guard on each cell
+     - +3.74
+     - 
+     - -7.18 (shift, FF, receive capture registers' PHY inputs)
+     - 
+     - 
+     - 1,991 swaps; not taken
+   * - ``top-vt-9b``
+     - 5adaa00
+     - the threshold-voltage stage on ``top-eco-9d``'s database, worst setup first, one swap at a time, kept if the output's hold slack stays at 3 ps or more; 284 s; then final (104 s) and GDS (47 s), by make
+     - +3.74
+     - 
+     - +0.26
+     - 
+     - 
+     - 668 swaps (one kept back for hold)
+   * - ``top-signoff-9``
+     - 5adaa00 (database of ``top-vt-9b``)
+     - the top's sign-off run, eight jobs, 92 minutes with the own scripts beside it: SIGNOFF FAIL, 25 checks pass, slack open, clocks and electrical fail only on stale pending rows, levels on the partition's report, record on old figures
+     - +4.1
+     - 
+     - shift, FF: -4.4 (75 of 18,921 endpoints, PHY inputs of the receive capture registers); every other corner and mode meets
+     - 
+     - routing and DRC pass
+     - power 213.11 mW; wire 1,145,300 um; cell area 8,301.9 um2
+   * - ``budgets-final-9``
+     - 5adaa00
+     - ``scripts/budgets.sh final`` on three cores beside ``top-signoff-9``, ``lane-route-7`` and ``top-vt-9b``: 142 pass, 21 fail
+     - +4.1 flat
+     - 
+     - flat shift hold -15.0 (SS), -28.8 (FF)
+     - 
+     - 
+     - core_clk skew 176.4 ps; rx_clk skew up to 111.1 ps; hold buffers 6.63%; SLVT 1.3%
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -651,6 +723,10 @@ Records of the runs that decided something:
   global route and routed), the routed ECO with its setup repair, the
   router's DRT-1231 on an untouched cell, the shift-mode reference chosen
   before the parasitics, and two probes of the ``core_clk`` skew
+- ``ninth_pass.rst``: the routed ECO with its hold mend, the clock nets'
+  non-default rule and the placement estimates in the route of the change,
+  the threshold-voltage stage, the SRAM clock targets, and the top's
+  sign-off on this structure (``top-signoff-9``)
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``

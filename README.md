@@ -22,7 +22,10 @@ notch left for the chip's management controller. Drawn by
 ## Targets and results
 
 Figures name their run (see `runs/README.rst`) and the commit of the scripts
-that made it. Partition figures come from its sign-off run on its routed
+that made it. The ninth pass's top figures (`top-signoff-9`, `budgets-final-9`)
+come from the ECO stage at e840ee8 and the threshold-voltage stage at 5adaa00
+on `top-route-8`'s routed database (857bb3a), with the partition's
+`lane-route-7`. Partition figures come from its sign-off run on its routed
 database (`lane-signoff-3` at 2c8c0aa, database of `lane-route-3`); the
 top's from its sign-off run on its fourth-pass database (`top-signoff-5` at
 ae36995, database of `top-route-5`) or, where named, the flow's own reports;
@@ -32,16 +35,16 @@ levels' final databases with the flow's extracted parasitics
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top -29.75 ps (1 of 17,353 endpoints, the core reset synchronizer to `result_degree[24]`); flat -29.7 ps (the same endpoint); with the crossbar's stage, the flow's own figures: top +3.0 ps at global route, -95.0 ps routed and extracted, +5.0 ps after the ECO's setup repair, no final database yet | `lane-signoff-3`; `top-signoff-5`; `budgets-final-5`; `top-route-8` at 857bb3a and df77092 |
-| hold, functional mode | slack >= 0 at every corner | partition +29.1 ps (SS), +10.7 ps (FF); top -20.8 ps (TT, 29 endpoints), -39.1 ps (FF, 153, the crossbar to the partitions' `lane_tx_data` pins); flat -5.1 ps (SS, 3), -46.5 ps (FF, 191) | same runs |
-| hold, shift mode | slack >= 0 at every corner | partition +30.0 ps (SS), +2.2 ps (FF); top -32.6 ps (SS, 22), -38.1 ps (TT, 120), -54.0 ps (FF, 708, the receive capture registers to the partitions' `phy_rx_data`); flat -9.9 ps (SS), -65.5 ps (FF, 842, the partitions' receive ports) | same runs |
-| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +168.3 ps (functional), +557.4 ps (shift) | `budgets-final-5` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 530 to 664 ps, mean 594 ps (211 of 10,088 registers outside 595 +/- 50 ps), skew 134 ps; top's own registers 610 ps mean, 128 ps skew after its tree; on the shared lane taps with the new clock roots, 594 ps mean after balance, 562 to 690 ps (mean 608 ps, skew 128 ps) after the tree's repair and 603 to 720 ps (mean 651 ps, skew 117 ps) on the global router's estimate, top's view with the partitions' models; no flat figure yet; with the crossbar's stage 563 to 682 ps (mean 611 ps, skew 119 ps) after the tree's repair and 589 to 696 ps (skew 107 ps) at global route, top's view | `budgets-final-5`; `top-route-5`; `top-route-7` at 7bbfc67; `top-route-8` at 857bb3a |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 317 to 414 ps, mean 339 to 341 ps (1 lockup latch of 2,626 registers outside), skew 86 to 96 ps, missed; with one port buffer per receive clock, 356 to 357 ps at the tree and 370 to 371 ps (skew 45 ps) on the global router's estimate, top's view; no flat figure yet | `budgets-final-5`; `top-route-7` at 7bbfc67 |
+| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top +4.1 ps (`top-signoff-9`: the ECO and threshold-voltage stages on `top-route-8`); flat +4.1 ps | `lane-signoff-3`; `top-signoff-9` at 372f4a8 to 5adaa00; `budgets-final-9` |
+| hold, functional mode | slack >= 0 at every corner | partition +29.1 ps (SS), +10.7 ps (FF); top meets at every corner; flat +20.3 ps (SS), +1.6 ps (FF) | `lane-signoff-3`; `top-signoff-9`; `budgets-final-9` |
+| hold, shift mode | slack >= 0 at every corner | partition +30.0 ps (SS), +2.2 ps (FF); top -4.4 ps at FF (75 of 18,921 endpoints, the receive capture registers' PHY inputs), missed, the other corners meet; flat -15.0 ps (SS, 2) and -28.8 ps (FF, 4: `scan_in[2]` into lane 0's first chain register, lane 5's elastic buffer to the crossbar), missed | `lane-signoff-3`; `top-signoff-9`; `budgets-final-9` |
+| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +223.5 ps (functional), +545.9 ps (shift) | `budgets-final-9` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 532.0 to 708.4 ps, mean 617.2 ps (2,307 of 11,002 registers outside 595 +/- 50 ps), skew 176.4 ps, missed; the latest are lane 0's crossbar stage registers | own `clock_report.tcl`, `budgets-final-9` |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 287.1 to 399.1 ps, mean 309.4 to 310.6 ps, skew 106.9 to 111.1 ps, missed: the partition's registers about 45 ps earlier than its model gives the top | own `clock_report.tcl`, `budgets-final-9` |
 | partition's own insertion | what the top leaves it | `core_clk` 217 ps, `rx_clk` 295 ps, `scan_clk` 360 ps from its pins (final slow model) | `lane-route-3` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks about 80 ps early | after the top's tree SRAMs 0 and 1 64 ps late, SRAMs 2 and 3 26 to 28 ps early, SRAMs 4 to 7 98 to 160 ps early; flat SRAMs 4 to 7 121 to 170 ps over the 120 ps limit; the solver needs none | `top-route-5`; `budgets-final-5` |
-| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 8.46% (6,166 HB4xp67 cells), missed; with the fifth pass's global-route margins 9.29% (6,963 cells) at global route | own `hold_buffers.tcl`, `budgets-final-5`; `top-route-5c` at 475340b |
-| SLVT share | at most 35% of cells | partition 0.0%, top 0.0% (18 cells) | own `slvt_share.tcl`, `budgets-final-5` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 20.9 to 105.7 ps early at SS, all within the limit; SRAM 0 51 ps from the arrival its tree gave it (50 allowed); the 100 ps targets are set for the next build, this one was built to 80 | own `offset_report.py`, `budgets-final-9`; `sram-targets-9` |
+| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 6.63% (5,401 cells, 550.6 of 8,301.9 um2) | own `hold_buffers.tcl`, `budgets-final-9` |
+| SLVT share | at most 35% of cells | partition 0.0%, top 1.3% (752 of 59,513 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-9` |
 | utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.1% routed; top 53.0% at the start | `lane-signoff-3`; `budgets-final-5` |
 | channels between partitions | at most 10 um | 8.64 um | `budgets-final-5` |
 | scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-5` |
@@ -49,13 +52,13 @@ levels' final databases with the flow's extracted parasitics
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.07% (VDD), 1.07% (VSS) | `lane-signoff-3`; `top-signoff-5` |
 | power | | partition 16.17 mW, 16.48 mW on the present bench's workload; top 204.5 mW with its eight partitions, on the workload | `lane-signoff-3`, `lane-signoff-7`; `top-signoff-5` |
 | routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation after 7 passes, routing, DRC (508 of 2,538 windows, the check's sample) and LVS trace pass | `lane-signoff-3`; `top-route-5`, `top-signoff-5` |
-| electrical | Liberty's and the SDC's limits | partition passes; top: slew over 0.32 ns at 244 pins at SS (worst 0.497 ns, crossbar), clock slew at TT 140 ps at 40 register clock pins (60 ps); with long clock leaves split, clock pins over 60 ps at SS on placement estimates fell from 43 to 3 (worst 102.8 ps), not yet signed off | `lane-signoff-3`; `top-signoff-5`; `top-cts-5d` with 3b2da4a's split |
+| electrical | Liberty's and the SDC's limits | partition passes; top passes: no slew, capacitance or clock-slew item fails (`top-signoff-9`; the check fails only on its now stale pending row, since cut) | `lane-signoff-3`; `top-signoff-9` |
 | planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 43,579 from synthesis, 54,810 at the final stage | `lane-signoff-3`; `top-signoff-5`, `budgets-final-5` |
 | line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-3`; `top-signoff-5` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, again on its rebuilds with the same timing figures and on the present bench (28 checks); top: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail (listed in `signoff/pending`), and lvs failed only on its stale pending row, since removed | `lane-signoff-3`, `lane-signoff-5`, `lane-signoff-7` at 03d1407; `top-signoff-5` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`lane-signoff-7`), but its report predates the crossbar's RTL change, so the top's level check fails until it is run again; top: SIGNOFF FAIL in `top-signoff-9`, 25 checks pass, slack open (shift hold -4.4 ps at FF), clocks and electrical fail only on their stale pending rows, levels on the partition's report and record on the old `runs/signoff.csv` figures | `lane-signoff-7`; `top-signoff-9` |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -108,9 +111,24 @@ Open:
   Both are now handled in the ECO stage (df77092, 6c74bef), not yet run.
   The top has no final database or sign-off figure on this structure.
   `core_clk` skew is 119 ps after the top's tree (target 100 ps).
+- The ninth pass (`runs/ninth_pass.rst`) finished the top on this
+  structure. The ECO stage now routes its change to no marker in 36 minutes
+  (the clock nets' non-default rule taken off, placement estimates under the
+  extraction), and a new threshold-voltage stage recovers the setup that the
+  route of the change costs without touching a wire (-68.66 to +3.74 ps,
+  668 swaps, hold kept). The top's sign-off (`top-signoff-9`) leaves one
+  open item, shift hold -4.4 ps at FF on 75 PHY inputs of the receive
+  capture registers, and fails on bookkeeping: two stale pending rows
+  (clocks and electrical, now cut), the partition's report, which predates
+  the crossbar's RTL change and must be run again, and the recorded
+  figures, which need `--record`. The own scripts pass the hold-buffer
+  share (6.63%), the SLVT share, scan shift and the reset simulation, and
+  miss the clock skews (`core_clk` 176.4 ps, `rx_clk_N` up to 111.1 ps),
+  flat shift hold (-28.8 ps, 4 endpoints) and one SRAM's offset against
+  its tree arrival.
 - `make signoff` has not yet run to its end in one session (see below).
 
-`runs/eighth_pass.rst` records the last pass, and `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
+`runs/ninth_pass.rst` records the last pass, and `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.

@@ -42,7 +42,8 @@ foreach net [$block getNets] {
 utl::info FLW 76 "$ruled clock nets leave their non-default rule for the route of the change"
 remove_fillers
 
-# parasitics of the routed wires, as the final stage extracts them
+# parasitics of the routed wires, as the final stage extracts them, read
+# into every scene (port_references.tcl)
 # Extraction rewrites every wire it reads and drops the router's patches,
 # which the detailed route would then have to mend on every net (on the
 # partition, 27,732 of 40,256 untouched nets lost theirs). It runs in a
@@ -72,7 +73,8 @@ extract $::env(STAGE_INPUT) ${base}_routed.spef
 # came out at 320 to 370 ps of slew and setup at -61.1 ps once routed. The
 # extraction then replaces the estimate on every net that it holds.
 estimate_parasitics -placement
-read_spef ${base}_routed.spef
+source $project/flow/pcs_monitor/port_references.tcl
+scene_parasitics ${base}_routed.spef
 
 # The constraints come after the parasitics, as in sign-off, since the port
 # budgets count from the register nearest the mean clock arrival, chosen as
@@ -90,6 +92,9 @@ read_repair_modes
 # the wires are extracted here, so nothing is added for the estimate
 source $project/flow/pcs_monitor/partition_hold.tcl
 partition_hold_uncertainty 0
+# the port budgets' references as sign-off takes them, one corner a session
+# (port_references.tcl)
+port_reference_uncertainty 0
 
 report_worst_slack -min
 report_worst_slack -max
@@ -282,7 +287,7 @@ write_db $::env(STAGE_OUTPUT)
 
 # timing after the change, on its own extraction of the written database
 extract $::env(STAGE_OUTPUT) ${base}_repaired.spef
-read_spef ${base}_repaired.spef
+scene_parasitics ${base}_repaired.spef
 report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min -scenes {ff ss} -group_path_count 5 -format end

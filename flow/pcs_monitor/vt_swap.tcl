@@ -26,7 +26,8 @@ read_corners $repair_modes
 source $kit/setRC.tcl
 
 # parasitics of the routed wires, in a session of its own (extraction drops
-# the router's patches in the database that it reads)
+# the router's patches in the database that it reads), read into every
+# scene (port_references.tcl)
 set script ${base}_extract.tcl
 set file [open $script w]
 puts $file "source \$::env(PROJECT_DIR)/flow/scripts/common.tcl
@@ -43,7 +44,8 @@ if {![file exists ${base}.spef]} {
   utl::error FLW 77 "extraction of $::env(STAGE_INPUT) wrote no ${base}.spef"
 }
 file delete $script
-read_spef ${base}.spef
+source $project/flow/pcs_monitor/port_references.tcl
+scene_parasitics ${base}.spef
 
 set ::clock_tree_built 1
 read_constraints $project/constraints/$level.func.sdc
@@ -51,6 +53,7 @@ free_scan_controls
 read_repair_modes
 source $project/flow/pcs_monitor/partition_hold.tcl
 partition_hold_uncertainty 0
+port_reference_uncertainty 0
 
 report_worst_slack -max
 report_worst_slack -min

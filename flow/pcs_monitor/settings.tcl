@@ -140,12 +140,8 @@ set clock_delay_step 22
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_repeat 60
 # Each lane's SRAM clock stands this many ps ahead of the registers' mean
-# (lanes 0 to 7). The targets follow from the routed slack on both sides of
-# each SRAM (scripts/sram_clock_targets.tcl on top-route-8, sram-targets-9):
-# every SRAM's inputs have far more setup slack than its read data, and each
-# balance lies beyond the 120 ps limit, so each target is the limit less
-# 20 ps for the tree's scatter. They were 80 ps before.
-set sram_offsets {100 100 100 100 100 100 100 100}
+# (lanes 0 to 7).
+set sram_offsets {80 80 80 80 80 80 80 80}
 # clock leaves over long_leaf um are split into groups of leaf_group um
 set long_leaf 80
 set leaf_group 40

@@ -13,9 +13,13 @@
 # stage reports is the timing of the wires that sign-off extracts.
 #
 # A cell is swapped when its output's setup slack at SS is under the margin,
-# and kept so only if its output's hold slack, at every corner in both
-# modes, stays at or over a floor, since a faster cell also shortens the
-# hold paths through it. Cells of the clock
+# and kept so only if the hold slack at each of its pins, at every corner
+# in both modes, stays at or over a floor, since a faster cell also shortens
+# the hold paths through it, and a faster register has another hold time.
+# Cells are found from the timer's instances, not by name: on the tenth
+# pass a lookup by name missed every cell whose name holds brackets, the
+# registers among them, and left setup at -19.2 ps on a path from a
+# crossbar register (u_lane_crossbar/rx_data_held[717]). Cells of the clock
 # network keep their flavour, so the clock arrivals do not move.
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 
@@ -95,26 +99,32 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin [get_pins -hierarchical -filter "direction == output"] {
     set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup eq "INF" || $setup >= $setup_margin} continue
-    set name [get_full_name [$pin instance]]
-    if {[dict exists $clock_cells $name]} continue
-    set dbinst [$block findInst $name]
-    if {$dbinst eq "NULL" || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock]} continue
+    set dbinst [sta::sta_to_db_inst [$pin instance]]
+    if {$dbinst eq "NULL" || [dict exists $clock_cells [$dbinst getName]]} continue
+    if {[$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock]} continue
     if {[faster [[$dbinst getMaster] getName]] eq ""} continue
-    lappend candidates [list $setup $name $pin]
+    lappend candidates [list $setup $dbinst $pin]
   }
   set swapped 0
   set kept 0
   foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate first name pin
+    lassign $candidate first dbinst pin
     set setup [get_property $pin slack_max]
     if {$setup >= $setup_margin} continue
-    set dbinst [$block findInst $name]
     set old [$dbinst getMaster]
     set new [faster [$old getName]]
     if {$new eq ""} continue
     $dbinst swapMaster $new
-    set hold [get_property $pin slack_min]
-    if {$hold ne "" && $hold ne "INF" && $hold < $hold_floor} {
+    # every pin of the cell: a faster register also changes the hold time
+    # at its data and scan inputs
+    set hold INF
+    foreach cell_pin [get_pins -of_objects [$pin instance]] {
+      set slack [get_property $cell_pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$hold ne "INF" && $hold < $hold_floor} {
       $dbinst swapMaster $old
       incr kept
       continue

@@ -686,6 +686,69 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - core_clk skew 176.4 ps; rx_clk skew up to 111.1 ps; hold buffers 6.63%; SLVT 1.3%
+   * - ``lane-signoff-10``
+     - 8c70cf2 (database of ``lane-route-7``)
+     - the partition's sign-off run, three jobs, ``--record``, 22 minutes: SIGNOFF PASS, 27 checks pass
+     - +49.0
+     - 
+     - +2.2
+     - 
+     - routing, DRC and LVS trace pass
+     - power 16.48 mW; cell area 5,801.2 um2; wire 185,900 um
+   * - ``top-eco-10a``
+     - df4c3dc, e1c1d60
+     - the ECO stage on ``top-route-8``'s routed database with the SPEF in every scene and the port budgets' references as one-corner sessions take them; eight threads, by make: 2,787 s, 34.0 GB; the route of the change in five passes to no marker, no DRT-1231
+     - -95.00 before, -75.70 routed and extracted
+     - 
+     - -105.35 before, +1.45 after (both modes, every corner)
+     - 
+     - 0 (route of the change)
+     - 2,082 cells added (400 hold-mend cells), 91 resized, 4,403 nets routed again
+   * - ``top-vt-10a``
+     - e1c1d60
+     - the threshold-voltage stage on ``top-eco-10a``'s database
+     - -19.23
+     - 
+     - +1.45
+     - 
+     - 
+     - 803 swaps; no candidate left, since cells with brackets in their names were never found; not taken
+   * - ``top-vt-10b``
+     - b5e634b
+     - the same stage with cells found from the timer's instances and the hold floor at every pin; 366 s; then final (98 s) and GDS (40 s), by make
+     - +1.89
+     - 
+     - +1.45
+     - 
+     - 
+     - 792 swaps; a fresh session (``fresh-10b``) reads the same figures
+   * - ``top-eco-10c``
+     - bd820cc with b5e634b (a separate worktree, not on main)
+     - the ECO and threshold-voltage stages with the partitions' hold margin on the top's registers that capture a partition's data: 3,005 s, 36.8 GB, and 421 s
+     - -75.87 routed, +0.51 after the swaps
+     - 
+     - +1.87
+     - 
+     - 0 (route of the change, seven passes)
+     - 2,582 cells added, 5,392 nets routed again, 798 swaps; not taken (less setup margin)
+   * - ``budgets-final-10``
+     - b5e634b
+     - ``scripts/budgets.sh final`` on one core, ``lane-route-7`` and ``top-vt-10b``: 142 pass, 21 fail
+     - +2.2 flat
+     - 
+     - flat shift hold -15.2 (SS), -28.9 (FF), into lane 0's scan inputs, which the partition's models do not check
+     - 
+     - 
+     - core_clk skew 177.0 ps; rx_clk skew up to 111.5 ps; hold buffers 7.33%; SLVT 1.3%
+   * - ``top-signoff-10``
+     - b5e634b (database of ``top-vt-10b``)
+     - the top's sign-off run, eight jobs, ``--record``, about 95 minutes: SIGNOFF FAIL, 28 checks pass; slack fails only on its pending row, under which nothing fails (row cut); levels passes (excerpt ``top_signoff_10.txt``)
+     - +2.3
+     - 
+     - +1.5 (FF, both modes); every corner and mode meets
+     - 
+     - routing, DRC and LVS trace pass
+     - power 213.28 mW; wire 1,145,800 um; cell area 8,379.0 um2; IR drop 1.09%
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -727,6 +790,10 @@ Records of the runs that decided something:
   non-default rule and the placement estimates in the route of the change,
   the threshold-voltage stage, the SRAM clock targets, and the top's
   sign-off on this structure (``top-signoff-9``)
+- ``tenth_pass.rst``: why the repair read hold better than sign-off (the
+  SPEF in one scene, the port budgets' reference at two corners), the
+  routed ECO and the threshold-voltage stage again, the partitions'
+  outputs, and the partition's models without hold on their scan inputs
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``
@@ -749,3 +816,7 @@ them and macros in grey. ``pcs_lane_routed.png`` (third pass) and
 ``top-route-5c`` (475340b), drawn from its global-route database by
 ``scripts/layout_picture.py --plan``: the L, the eight partitions and the
 eight SRAMs, with the 56,077 standard cells as a light fill.
+``pcs_monitor_final_10.png`` is ``scripts/gds_picture.py`` on the tenth
+pass's final GDS (``top-vt-10b``). ``top_signoff_10.txt``,
+``lane_signoff_10.txt`` and ``budgets_final_10.txt`` are excerpts copied
+from those runs' logs.

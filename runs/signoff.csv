@@ -8,22 +8,22 @@ pcs_lane,exceptions,20
 pcs_lane,hold_slack_ns,0.002199
 pcs_lane,max_delays_ns,1.241
 pcs_lane,period_ns,0.941
-pcs_lane,power_mw,16.1774
+pcs_lane,power_mw,16.4801
 pcs_lane,setup_slack_ns,0.048977
 pcs_lane,synth_cells,39598
 pcs_lane,timed_endpoints,12495
 pcs_lane,wire_length_um,185905
 pcs_monitor,bench_line_rate_pct,100
-pcs_monitor,cell_area_um2,7439.04
+pcs_monitor,cell_area_um2,8379.02
 pcs_monitor,core_area_um2,246534
 pcs_monitor,die_area_um2,249117
-pcs_monitor,excepted_endpoints,716
-pcs_monitor,exceptions,22
-pcs_monitor,hold_slack_ns,-0.054041
+pcs_monitor,excepted_endpoints,766
+pcs_monitor,exceptions,24
+pcs_monitor,hold_slack_ns,0.001452
 pcs_monitor,max_delays_ns,2.941
 pcs_monitor,period_ns,0.941
-pcs_monitor,power_mw,204.517
-pcs_monitor,setup_slack_ns,-0.02975
-pcs_monitor,synth_cells,43579
-pcs_monitor,timed_endpoints,36453
-pcs_monitor,wire_length_um,962250
+pcs_monitor,power_mw,213.277
+pcs_monitor,setup_slack_ns,0.002265
+pcs_monitor,synth_cells,45570
+pcs_monitor,timed_endpoints,40094
+pcs_monitor,wire_length_um,1.14577e+06

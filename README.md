@@ -22,10 +22,10 @@ notch left for the chip's management controller. Drawn by
 ## Targets and results
 
 Figures name their run (see `runs/README.rst`) and the commit of the scripts
-that made it. The ninth pass's top figures (`top-signoff-9`, `budgets-final-9`)
-come from the ECO stage at e840ee8 and the threshold-voltage stage at 5adaa00
-on `top-route-8`'s routed database (857bb3a), with the partition's
-`lane-route-7`. Partition figures come from its sign-off run on its routed
+that made it. The tenth pass's figures (`lane-signoff-10`, `top-signoff-10`,
+`budgets-final-10`) come from the ECO stage at df4c3dc and the
+threshold-voltage stage at b5e634b on `top-route-8`'s routed database
+(857bb3a), with the partition's `lane-route-7`. Partition figures come from its sign-off run on its routed
 database (`lane-signoff-3` at 2c8c0aa, database of `lane-route-3`); the
 top's from its sign-off run on its fourth-pass database (`top-signoff-5` at
 ae36995, database of `top-route-5`) or, where named, the flow's own reports;
@@ -35,30 +35,30 @@ levels' final databases with the flow's extracted parasitics
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top +4.1 ps (`top-signoff-9`: the ECO and threshold-voltage stages on `top-route-8`); flat +4.1 ps | `lane-signoff-3`; `top-signoff-9` at 372f4a8 to 5adaa00; `budgets-final-9` |
-| hold, functional mode | slack >= 0 at every corner | partition +29.1 ps (SS), +10.7 ps (FF); top meets at every corner; flat +20.3 ps (SS), +1.6 ps (FF) | `lane-signoff-3`; `top-signoff-9`; `budgets-final-9` |
-| hold, shift mode | slack >= 0 at every corner | partition +30.0 ps (SS), +2.2 ps (FF); top -4.4 ps at FF (75 of 18,921 endpoints, the receive capture registers' PHY inputs), missed, the other corners meet; flat -15.0 ps (SS, 2) and -28.8 ps (FF, 4: `scan_in[2]` into lane 0's first chain register, lane 5's elastic buffer to the crossbar), missed | `lane-signoff-3`; `top-signoff-9`; `budgets-final-9` |
-| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +223.5 ps (functional), +545.9 ps (shift) | `budgets-final-9` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 532.0 to 708.4 ps, mean 617.2 ps (2,307 of 11,002 registers outside 595 +/- 50 ps), skew 176.4 ps, missed; the latest are lane 0's crossbar stage registers | own `clock_report.tcl`, `budgets-final-9` |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 287.1 to 399.1 ps, mean 309.4 to 310.6 ps, skew 106.9 to 111.1 ps, missed: the partition's registers about 45 ps earlier than its model gives the top | own `clock_report.tcl`, `budgets-final-9` |
+| setup, SS, functional mode | slack >= 0 | partition +49.0 ps (`lane-signoff-10`); top +2.3 ps (`top-signoff-10`: the ECO and threshold-voltage stages of the tenth pass on `top-route-8`); flat +2.2 ps | `lane-signoff-10` at 8c70cf2; `top-signoff-10` at b5e634b; `budgets-final-10` at b5e634b |
+| hold, functional mode | slack >= 0 at every corner | partition meets (+2.2 ps, its worst over both modes); top +17.6 ps (SS), +7.6 ps (TT), +1.5 ps (FF); flat +17.6 ps (SS), +1.5 ps (FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
+| hold, shift mode | slack >= 0 at every corner | partition meets (`lane-signoff-10`); top +7.6 ps (SS, TT), +1.5 ps (FF); flat -15.2 ps (SS) and -28.9 ps (FF), missed: the top's `scan_in` ports into lane 0's first chain registers, which the partition's timing models do not check for hold, and lane 4's elastic buffer into the crossbar (-2.7 ps at FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
+| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +222.5 ps (functional), +545.9 ps (shift); missed on shift hold | `budgets-final-10` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 532.1 to 709.2 ps, mean 617.4 ps (2,321 of 11,002 registers outside 595 +/- 50 ps), skew 177.0 ps, missed; the latest are lane 0's crossbar stage registers | own `clock_report.tcl`, `budgets-final-10` |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 287.2 to 399.2 ps, mean 309.5 to 310.7 ps, skew 107.0 to 111.5 ps, missed: the partition's registers about 45 ps earlier than its model gives the top | own `clock_report.tcl`, `budgets-final-10` |
 | partition's own insertion | what the top leaves it | `core_clk` 217 ps, `rx_clk` 295 ps, `scan_clk` 360 ps from its pins (final slow model) | `lane-route-3` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 20.9 to 105.7 ps early at SS, all within the limit; SRAM 0 51 ps from the arrival its tree gave it (50 allowed); the 100 ps targets are set for the next build, this one was built to 80 | own `offset_report.py`, `budgets-final-9`; `sram-targets-9` |
-| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 6.63% (5,401 cells, 550.6 of 8,301.9 um2) | own `hold_buffers.tcl`, `budgets-final-9` |
-| SLVT share | at most 35% of cells | partition 0.0%, top 1.3% (752 of 59,513 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-9` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 21.0 to 105.8 ps early at SS, all within the limit; SRAM 0 51 ps from the arrival its tree gave it (50 allowed); the 100 ps targets are derived and not built: the flow still builds 80 ps | own `offset_report.py`, `budgets-final-10`; `sram-targets-9` |
+| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 7.33% (6,024 cells, 614.2 of 8,379.0 um2) | own `hold_buffers.tcl`, `budgets-final-10` |
+| SLVT share | at most 35% of cells | partition 0.0%, top 1.3% (803 of 60,269 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-10` |
 | utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.1% routed; top 53.0% at the start | `lane-signoff-3`; `budgets-final-5` |
 | channels between partitions | at most 10 um | 8.64 um | `budgets-final-5` |
-| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-5` |
-| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-5` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.07% (VDD), 1.07% (VSS) | `lane-signoff-3`; `top-signoff-5` |
-| power | | partition 16.17 mW, 16.48 mW on the present bench's workload; top 204.5 mW with its eight partitions, on the workload | `lane-signoff-3`, `lane-signoff-7`; `top-signoff-5` |
-| routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation after 7 passes, routing, DRC (508 of 2,538 windows, the check's sample) and LVS trace pass | `lane-signoff-3`; `top-route-5`, `top-signoff-5` |
-| electrical | Liberty's and the SDC's limits | partition passes; top passes: no slew, capacitance or clock-slew item fails (`top-signoff-9`; the check fails only on its now stale pending row, since cut) | `lane-signoff-3`; `top-signoff-9` |
+| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-10` |
+| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-10` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.09% | `lane-signoff-3`; `top-signoff-10` |
+| power | | partition 16.48 mW on the present bench's workload; top 213.28 mW with its eight partitions, on the workload | `lane-signoff-10`; `top-signoff-10` |
+| routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation, routing, DRC (508 of 2,538 windows, the check's sample) and LVS trace pass | `lane-signoff-10`; `top-signoff-10` |
+| electrical | Liberty's and the SDC's limits | partition passes; top passes, 13 of 13 items | `lane-signoff-10`; `top-signoff-10` |
 | planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 43,579 from synthesis, 54,810 at the final stage | `lane-signoff-3`; `top-signoff-5`, `budgets-final-5` |
 | line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-3`; `top-signoff-5` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`lane-signoff-7`), but its report predates the crossbar's RTL change, so the top's level check fails until it is run again; top: SIGNOFF FAIL in `top-signoff-9`, 25 checks pass, slack open (shift hold -4.4 ps at FF), clocks and electrical fail only on their stale pending rows, levels on the partition's report and record on the old `runs/signoff.csv` figures | `lane-signoff-7`; `top-signoff-9` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-10`); top: SIGNOFF FAIL in `top-signoff-10`, 28 checks pass and slack fails only on its own pending row, under which nothing failed (cut since); a whole run without the row has not been made, so the top is not signed off | `lane-signoff-10`; `top-signoff-10` |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -81,12 +81,12 @@ Closed:
 
 Open:
 
-- The top is not signed off. `top-signoff-5` ends in SIGNOFF FAIL on slack
-  (hold at every corner in both modes, and one setup path), clock slew and
-  electrical slew. Flat hold across the hierarchy, the `core_clk` and
-  `rx_clk` skews, the SRAM clock offsets and the top's hold buffers (8.46%)
-  miss their targets as well. Each stands in `signoff/pending` with its
-  figure.
+- The top is not signed off: its last whole sign-off run (`top-signoff-10`)
+  failed only on a pending row that nothing failed under, and has not been
+  repeated without it. Flat shift hold across the hierarchy, the `core_clk`
+  and `rx_clk` skews and one SRAM clock offset miss their targets. Each
+  stands in `signoff/pending` with its figure. (`top-signoff-5`, the fourth
+  pass, had failed on slack, clock slew and electrical slew; those close.)
 - The seventh pass rebuilt both levels from an empty build folder
   (`runs/seventh_pass.rst`). The partition signs off on the present bench
   (`lane-signoff-7`). The top's new clock roots bring the `core_clk` mean to
@@ -126,9 +126,23 @@ Open:
   miss the clock skews (`core_clk` 176.4 ps, `rx_clk_N` up to 111.1 ps),
   flat shift hold (-28.8 ps, 4 endpoints) and one SRAM's offset against
   its tree arrival.
+- The tenth pass (`runs/tenth_pass.rst`) found why the routed stages read
+  hold 4.7 ps better than sign-off: they read the SPEF into one scene only,
+  and the SDC's port budgets took a reference register for both corners
+  where sign-off, one corner a session, takes another. Both are handled in
+  the ECO and threshold-voltage stages (df4c3dc), and the threshold-voltage
+  stage now reaches registers too (b5e634b). On the same routed database
+  the top's sign-off (`top-signoff-10`) passes every check but slack, which
+  fails only on its own pending row (nothing failed under it; cut): setup
+  +2.3 ps, hold +1.5 ps. A whole run without that row is still to be made.
+  The own scripts (`budgets-final-10`) still miss the clock skews, one
+  SRAM's offset and flat shift hold into the partitions' scan inputs, which
+  the partition's timing models carry no hold check for (the views script
+  keeps the functional SDC's hold exception on `scan_in`; the fix waits for
+  the next rebuild of the top).
 - `make signoff` has not yet run to its end in one session (see below).
 
-`runs/ninth_pass.rst` records the last pass, and `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
+`runs/tenth_pass.rst` records the last pass, and `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.

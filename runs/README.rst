@@ -749,6 +749,15 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - routing, DRC and LVS trace pass
      - power 213.28 mW; wire 1,145,800 um; cell area 8,379.0 um2; IR drop 1.09%
+   * - ``top-slack-10``
+     - e1b738c (database of ``top-vt-10b``)
+     - ``--only slack`` with the pending row cut, eight jobs, 31 minutes: PASS slack, 36 of 36 items; SIGNOFF PARTIAL
+     - +2.3
+     - 
+     - +1.5
+     - 
+     - 
+     - 
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed

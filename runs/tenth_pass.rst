@@ -263,3 +263,33 @@ The views of this database (``make -C flow top-views``, 15:12 to 15:24,
 two threads) were built: 10 views in ``build/flow/pcs_monitor/views``. The
 picture ``runs/pcs_monitor_final_10.png`` is ``scripts/gds_picture.py`` on
 this database's final GDS.
+
+``top-slack-10``: ``signoff run signoff/pcs_monitor.toml --only slack -j 8
+--out build/signoff/slack_10`` at e1b738c (the pending row cut), on the same
+database, 16:58 to 17:29: ``PASS  slack``, setup +2.3 ps, hold +1.5 ps,
+SIGNOFF PARTIAL (one check run). With every other check passing in
+``top-signoff-10`` on this database and these files, what is left for the
+top's SIGNOFF PASS is one whole run, which did not fit in this session.
+
+Run time
+--------
+
+No ``make signoff`` ran in this pass. The stages that ran: ECO 2,787 s (34.0
+GB) against 2,184 s on the ninth pass, threshold-voltage stage 366 s,
+final 98 s, GDS 40 s, the top's views about 12 minutes on two threads, the
+top's sign-off about 95 minutes at eight jobs (its routing check the
+longest), the partition's 22 minutes at three jobs. With the ninth pass's
+other stage times, one ``make signoff`` from a clean checkout is estimated
+at about 5.7 hours, over the five-hour target.
+
+Still open
+----------
+
+- A whole top sign-off run with the stale row cut (every check passed in
+  ``top-signoff-10``, slack alone in ``top-slack-10``).
+- The partition's models without hold on ``scan_in[*]`` (fix known, waits
+  for the next rebuild of the top), and with it flat shift hold.
+- The partitions' outputs' hold margin (``top-eco-10c``), not on main.
+- ``core_clk`` and ``rx_clk_N`` insertion and skew, unchanged by this pass.
+- The 100 ps SRAM clock targets, derived but not built.
+- One ``make signoff`` within five hours, and release 1.0.

@@ -58,7 +58,7 @@ levels' final databases with the flow's extracted parasitics
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-10`); top: SIGNOFF FAIL in `top-signoff-10`, 28 checks pass and slack fails only on its own pending row, under which nothing failed (cut since); a whole run without the row has not been made, so the top is not signed off | `lane-signoff-10`; `top-signoff-10` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-10`); top: SIGNOFF FAIL in `top-signoff-10`, 28 checks pass and slack fails only on its own pending row, under which nothing failed (cut since); the slack check alone then passes, 36 of 36 items (`top-slack-10`, SIGNOFF PARTIAL); a whole run without the row has not been made, so the top is not signed off | `lane-signoff-10`; `top-signoff-10`; `top-slack-10` at e1b738c |
 
 Open items with their figures stand in `signoff/pending`.
 

@@ -59,15 +59,17 @@ views:
 
 # The sign-off command at each level, partition first, and the project's own
 # scripts on the same databases. The partition's sign-off run goes beside the
-# top's flow, and the own scripts beside the top's sign-off run and views,
+# top's flow, and the own scripts, then the top's views, beside its sign-off run,
 # each with its log under build/. Their reports include the scheduled offsets
 # and the hold buffers (build/budgets/final/offsets.rpt, hold_buffers.rpt).
 # Every step runs; the target fails if any did.
 # LANE_CORES threads build the partition (a run repeats exactly only at the
-# same count), LANE_JOBS cores run its sign-off and the own scripts, and
+# same count), LANE_JOBS cores run its sign-off and the own scripts,
+# VIEWS_CORES threads write the top's views beside its sign-off run, and
 # RECORD=--record writes the sign-off figures to runs/signoff.csv.
 LANE_CORES ?= $(NUM_CORES)
 LANE_JOBS ?= 3
+VIEWS_CORES ?= 2
 RECORD ?=
 signoff:
 	@status=0; start=$$(date +%s); \
@@ -77,10 +79,14 @@ signoff:
 	signoff run signoff/pcs_lane.toml -j $(LANE_JOBS) $(RECORD) > build/logs/signoff_pcs_lane.log 2>&1 & lane=$$!; \
 	if $(FLOW) top-final; then \
 	  echo "top built: $$(( $$(date +%s) - start )) s"; \
-	  NUM_CORES=$(LANE_JOBS) scripts/budgets.sh final > build/logs/budgets.log 2>&1 & own=$$!; \
+	  ( own=0; views=0; \
+	    NUM_CORES=$(LANE_JOBS) scripts/budgets.sh final > build/logs/budgets.log 2>&1 || own=$$?; \
+	    $(MAKE) --no-print-directory -C flow NUM_CORES=$(VIEWS_CORES) top-views > build/logs/top_views.log 2>&1 || views=$$?; \
+	    echo "own scripts $$own, top views $$views" > build/logs/beside.status; \
+	    exit $$(( own + views > 0 )) ) & beside=$$!; \
 	  signoff run signoff/pcs_monitor.toml -j $(JOBS) $(RECORD) || status=1; \
-	  $(FLOW) top-views || status=1; \
-	  wait $$own || { status=1; echo "own scripts failed (build/logs/budgets.log)"; }; \
+	  wait $$beside || { status=1; echo "failed beside the sign-off run: $$(cat build/logs/beside.status) (build/logs/budgets.log, top_views.log)"; }; \
+	  echo "own scripts and top views done: $$(( $$(date +%s) - start )) s"; \
 	else \
 	  status=1; \
 	fi; \

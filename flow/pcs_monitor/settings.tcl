@@ -140,8 +140,9 @@ set clock_delay_step 22
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_repeat 60
 # Each lane's SRAM clock stands this many ps ahead of the registers' mean
-# (lanes 0 to 7).
-set sram_offsets {80 80 80 80 80 80 80 80}
+# (lanes 0 to 7): the targets that the specification's clocking section
+# derives from the routed slack on both sides of each SRAM.
+set sram_offsets {100 100 100 100 100 100 100 100}
 # clock leaves over long_leaf um are split into groups of leaf_group um
 set long_leaf 80
 set leaf_group 40

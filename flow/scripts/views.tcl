@@ -234,7 +234,56 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_groups -logically_exclusive -group scan_clk -group $functional_clocks
 set_propagated_clock [all_clocks]
 
+# hold on the scan inputs and the settings in shift mode
+# The functional SDC leaves hold out from scan_in (scan data moves only in
+# shift mode) and from the held settings and their load toggle (still in
+# functional mode). The partition's shift-mode SDC checks hold on all of them
+# against scan_clk, and the top sees that hold only through this model, so
+# the model keeps those checks against scan_clk and leaves them out against
+# the functional clocks.
+# (The top's own model is not read by a level above in this flow.)
+set shift_hold_inputs {scan_in[*] cfg_marker_spacing[*] cfg_lock_misses[*] cfg_load_req}
+if {$level eq "pcs_lane"} {
+  set scan_inputs [get_ports {scan_in[*]}]
+  set settings [get_ports {cfg_marker_spacing[*] cfg_lock_misses[*] cfg_load_req}]
+  unset_path_exceptions -hold -from $scan_inputs
+  unset_path_exceptions -hold -from $settings
+  set_false_path -hold -from $scan_inputs -to [get_clocks $functional_clocks]
+  set_false_path -hold -from $settings -to [get_clocks $functional_clocks]
+}
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+# every such input has a hold check in the model
+proc hold_checked_pins {file} {
+  set channel [open $file]
+  set pins {}
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {timing_type : hold_(rising|falling)} $line]} {
+      dict set pins $pin 1
+    }
+  }
+  close $channel
+  return [dict keys $pins]
+}
+if {$level eq "pcs_lane"} {
+  set checked [hold_checked_pins $view]
+  set missing {}
+  foreach pattern $shift_hold_inputs {
+    foreach port [get_ports $pattern] {
+      set name [get_name $port]
+      if {$name ni $checked} {
+        lappend missing $name
+      }
+    }
+  }
+  if {[llength $missing]} {
+    utl::error FLW 92 "[file tail $view]: [llength $missing] shift-mode inputs have no hold check: [lrange $missing 0 9]"
+  }
+  utl::info FLW 93 "[file tail $view]: hold checks on all [llength [get_ports $shift_hold_inputs]] scan and settings inputs"
+}
 
 # clock-to-output against the slow model
 # With more than one corner loaded the generator gives every model the slow

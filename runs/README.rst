@@ -758,6 +758,69 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
      - 
+   * - ``view-hold-11``
+     - d133752
+     - the views script's timing-model branch on the partition's stitched database in a scratch worktree, two threads, no parasitics; once with the scan and settings inputs' hold lifted and once without
+     - 
+     - 
+     - FLW-0093 with the lift (hold on all 25 inputs, against ``scan_clk`` only); FLW-0092 without it (25 inputs without hold)
+     - 
+     - 
+     - 
+   * - ``make-signoff-11``
+     - d133752
+     - ``make signoff NUM_CORES=12 LANE_CORES=12 JOBS=8 LANE_JOBS=3 RECORD=--record`` from an empty build folder, from 18:17:30; partition built in 3,051 s; the top reached its detailed route after 3 h 33 min and was still in it when the session landed (stage times in ``make_signoff_11.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``lane-route-11``
+     - d133752
+     - the partition in ``make-signoff-11``, twelve threads, 3,051 s to its views; models with hold on 25 scan and settings inputs (FLW-0093)
+     - 
+     - 
+     - 
+     - 
+     - 0 violations after detailed route
+     - 
+   * - ``lane-signoff-11``
+     - d133752 (database of ``lane-route-11``)
+     - the partition's sign-off run in ``make-signoff-11``, three jobs, ``--record``, 45 minutes: SIGNOFF PASS, 27 checks pass (excerpt ``lane_signoff_11.txt``); every figure as ``lane-signoff-10``
+     - +49.0
+     - 
+     - +2.2
+     - 
+     - routing, DRC and LVS trace pass
+     - power 16.48 mW; cell area 5,801.2 um2; wire 185,900 um
+   * - ``top-cts-11``
+     - d133752
+     - the top's clock tree in ``make-signoff-11``, twelve threads, 4,375 s; SRAM taps 510 to 641 ps for a target of 501 ps (excerpt ``top_cts_grt_11.txt``)
+     - +3.62
+     - 
+     - +5.0 after repair (4,763 hold buffers, from -129.3)
+     - 
+     - 
+     - core_clk 570 to 682 ps at SS, skew 112 ps (the tree's report)
+   * - ``budgets-cts-11``
+     - d133752
+     - ``NUM_CORES=3 scripts/budgets.sh cts`` on ``top-cts-11`` and the partition's clock-tree database, parasitics estimated from placement: 144 pass, 17 fail
+     - -42.5 (flat, estimated)
+     - 
+     - -158.2 (flat, shift, FF, before the routed ECO)
+     - 
+     - 
+     - hold buffers top 6.13%, partition 2.08%; core_clk skew 172.0 ps; rx_clk skews 78.2 to 81.7 ps; SRAM 4 offset -133.8 ps
+   * - ``top-grt-11``
+     - d133752
+     - the top's global route in ``make-signoff-11``, twelve threads, 2,927 s, 5.6 GB; picture ``pcs_monitor_global_route_11.png``
+     - +6.31
+     - 
+     - -21.28 (functional, FF), -74.94 (shift, FF), left to the routed ECO
+     - 0 on every layer
+     - 
+     - 1,250,384 um
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -803,6 +866,11 @@ Records of the runs that decided something:
   SPEF in one scene, the port budgets' reference at two corners), the
   routed ECO and the threshold-voltage stage again, the partitions'
   outputs, and the partition's models without hold on their scan inputs
+- ``eleventh_pass.rst``: both levels from an empty build folder by
+  ``make signoff``, the partition's models with hold on its scan and
+  settings inputs, the partition signed off again, the top's clock tree and
+  global route, the SRAM taps against the 100 ps targets, and the stage
+  times of this machine
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``
@@ -829,3 +897,7 @@ eight SRAMs, with the 56,077 standard cells as a light fill.
 pass's final GDS (``top-vt-10b``). ``top_signoff_10.txt``,
 ``lane_signoff_10.txt`` and ``budgets_final_10.txt`` are excerpts copied
 from those runs' logs.
+``pcs_monitor_global_route_11.png`` is ``scripts/layout_picture.py`` on the
+eleventh pass's global-route database (``top-grt-11``).
+``make_signoff_11.txt``, ``lane_signoff_11.txt`` and ``top_cts_grt_11.txt``
+are excerpts copied from the logs of ``make-signoff-11``.

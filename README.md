@@ -37,12 +37,12 @@ levels' final databases with the flow's extracted parasitics
 |---|---|---|---|
 | setup, SS, functional mode | slack >= 0 | partition +49.0 ps (`lane-signoff-10`); top +2.3 ps (`top-signoff-10`: the ECO and threshold-voltage stages of the tenth pass on `top-route-8`); flat +2.2 ps | `lane-signoff-10` at 8c70cf2; `top-signoff-10` at b5e634b; `budgets-final-10` at b5e634b |
 | hold, functional mode | slack >= 0 at every corner | partition meets (+2.2 ps, its worst over both modes); top +17.6 ps (SS), +7.6 ps (TT), +1.5 ps (FF); flat +17.6 ps (SS), +1.5 ps (FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
-| hold, shift mode | slack >= 0 at every corner | partition meets (`lane-signoff-10`); top +7.6 ps (SS, TT), +1.5 ps (FF); flat -15.2 ps (SS) and -28.9 ps (FF), missed: the top's `scan_in` ports into lane 0's first chain registers, which the partition's timing models do not check for hold, and lane 4's elastic buffer into the crossbar (-2.7 ps at FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
+| hold, shift mode | slack >= 0 at every corner | partition meets (`lane-signoff-10`); top +7.6 ps (SS, TT), +1.5 ps (FF); flat -15.2 ps (SS) and -28.9 ps (FF), missed: the top's `scan_in` ports into lane 0's first chain registers, which the partition's timing models did not check for hold (they do from d133752, `lane-route-11`; the top has not yet been routed and repaired on those models), and lane 4's elastic buffer into the crossbar (-2.7 ps at FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +222.5 ps (functional), +545.9 ps (shift); missed on shift hold | `budgets-final-10` |
 | `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 532.1 to 709.2 ps, mean 617.4 ps (2,321 of 11,002 registers outside 595 +/- 50 ps), skew 177.0 ps, missed; the latest are lane 0's crossbar stage registers | own `clock_report.tcl`, `budgets-final-10` |
 | `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 287.2 to 399.2 ps, mean 309.5 to 310.7 ps, skew 107.0 to 111.5 ps, missed: the partition's registers about 45 ps earlier than its model gives the top | own `clock_report.tcl`, `budgets-final-10` |
 | partition's own insertion | what the top leaves it | `core_clk` 217 ps, `rx_clk` 295 ps, `scan_clk` 360 ps from its pins (final slow model) | `lane-route-3` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 21.0 to 105.8 ps early at SS, all within the limit; SRAM 0 51 ps from the arrival its tree gave it (50 allowed); the 100 ps targets are derived and not built: the flow still builds 80 ps | own `offset_report.py`, `budgets-final-10`; `sram-targets-9` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | tenth pass (built to 80 ps): SRAMs 21.0 to 105.8 ps early at SS, all within the limit; SRAM 0 51 ps from the arrival its tree gave it (50 allowed). Eleventh pass (built to the 100 ps targets): the tree's taps reach 510 to 537 ps for SRAMs 3 to 6 and only 575 to 641 ps for SRAMs 2, 7, 1 and 0 against a target of 501 ps, missed; no routed figure yet | own `offset_report.py`, `budgets-final-10`; `sram-targets-9`; `top-cts-11` at d133752 |
 | hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 7.33% (6,024 cells, 614.2 of 8,379.0 um2) | own `hold_buffers.tcl`, `budgets-final-10` |
 | SLVT share | at most 35% of cells | partition 0.0%, top 1.3% (803 of 60,269 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-10` |
 | utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.1% routed; top 53.0% at the start | `lane-signoff-3`; `budgets-final-5` |
@@ -58,7 +58,7 @@ levels' final databases with the flow's extracted parasitics
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-10`); top: SIGNOFF FAIL in `top-signoff-10`, 28 checks pass and slack fails only on its own pending row, under which nothing failed (cut since); the slack check alone then passes, 36 of 36 items (`top-slack-10`, SIGNOFF PARTIAL); a whole run without the row has not been made, so the top is not signed off | `lane-signoff-10`; `top-signoff-10`; `top-slack-10` at e1b738c |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-10`, and with the same figures on its rebuild from an empty build folder, `lane-signoff-11`); top: SIGNOFF FAIL in `top-signoff-10`, 28 checks pass and slack fails only on its own pending row, under which nothing failed (cut since); the slack check alone then passes, 36 of 36 items (`top-slack-10`, SIGNOFF PARTIAL); a whole run without the row has not been made, so the top is not signed off | `lane-signoff-10`; `lane-signoff-11` at d133752; `top-signoff-10`; `top-slack-10` at e1b738c |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -140,9 +140,22 @@ Open:
   the partition's timing models carry no hold check for (the views script
   keeps the functional SDC's hold exception on `scan_in`; the fix waits for
   the next rebuild of the top).
+- The eleventh pass (`runs/eleventh_pass.rst`) rebuilt both levels from
+  an empty build folder by `make signoff` at d133752, with the partition's
+  models holding hold checks on its scan and settings inputs against
+  `scan_clk` (FLW-0093; FLW-0092 fails a model without them) and the SRAM
+  clocks built to their 100 ps targets. The partition signs off again with
+  every figure unchanged (`lane-signoff-11`). The top's clock tree
+  (`top-cts-11`, setup +3.62 ps, hold +5.0 ps after 4,763 hold buffers)
+  and global route (`top-grt-11`, no overflow, setup +6.31 ps, hold left
+  to the routed ECO) finished; the SRAM taps do not reach 100 ps early for
+  four SRAMs. The run was still in the top's detailed route when the
+  session landed: the top's stages ran 1.9 to 2.8 times as long as on the
+  machine of the eighth pass. The top has no routed database, sign-off or
+  own-script figures on this build.
 - `make signoff` has not yet run to its end in one session (see below).
 
-`runs/tenth_pass.rst` records the last pass, and `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
+`runs/eleventh_pass.rst` records the last pass, and `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.
@@ -200,7 +213,8 @@ GDS with the partition's views only.
 partition and the top and the project's own scripts (`scripts/budgets.sh
 final`) on the same databases: the partition's sign-off run goes beside
 the top's flow, the own scripts beside the top's sign-off run, with their
-logs in `build/logs/`. `LANE_CORES` sets the partition's threads (a run
+logs in `build/logs/`; the top's views follow the own scripts beside the
+sign-off run. `LANE_CORES` sets the partition's threads (a run
 repeats exactly only at the same count), `LANE_JOBS` the cores of its
 sign-off and of the own scripts, and `RECORD=--record` writes the sign-off
 figures to `runs/signoff.csv`.
@@ -217,7 +231,14 @@ the top's sign-off run after it could not finish within the session. The
 fourth pass's figures for what follows: detailed route 4,722 s at twelve
 threads, final stage and GDS 3 minutes, the top's sign-off run 95 minutes
 at eleven cores (5,685 s), the own scripts beside it. `runs/fifth_pass.rst`
-has the stage times.
+has the stage times. The eleventh pass ran it again from an empty build
+folder (`make-signoff-11`, `make signoff NUM_CORES=12 LANE_CORES=12 JOBS=8
+LANE_JOBS=3 RECORD=--record` at d133752): the partition took 3,051 s to its
+views and its sign-off 45 minutes beside the top's flow (SIGNOFF PASS); the
+top took 3 h 33 min from the start to its detailed route (global placement
+1,808 s, clock tree 4,375 s, global route 2,927 s), and the detailed route
+was still running when the session landed. `runs/make_signoff_11.txt` has
+every stage time.
 
 `scripts/layout_picture.py` and `scripts/gds_picture.py` draw the layout
 pictures in `runs/`.

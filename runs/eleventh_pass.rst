@@ -123,7 +123,11 @@ to 2.8 times as long as on the machine of the eighth pass. At those ratios the t
 alone take more than five hours here, so ``make signoff`` cannot finish in
 five hours on this machine with the present flow, and it could not finish
 in this session: the top reached its detailed route at 21:51, 3 h 33 min
-after the start.
+after the start. At 23:22 the detailed route (twelve threads) was in its second
+pass: 18,577 markers after its first, which took about 40 minutes (the
+eighth pass's whole detailed route took 3,391 s at twelve threads). The
+run ends with the session, so the top's detailed route has to run again
+from the global-route database.
 
 The CI run on a clean clone of d133752 with an empty HOME passed (rc 0,
 1,309 s), partly beside the top's early stages.

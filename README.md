@@ -237,7 +237,8 @@ LANE_JOBS=3 RECORD=--record` at d133752): the partition took 3,051 s to its
 views and its sign-off 45 minutes beside the top's flow (SIGNOFF PASS); the
 top took 3 h 33 min from the start to its detailed route (global placement
 1,808 s, clock tree 4,375 s, global route 2,927 s), and the detailed route
-was still running when the session landed. `runs/make_signoff_11.txt` has
+was still running when the session landed (second pass, 18,577 markers
+after the first, at 23:22). `runs/make_signoff_11.txt` has
 every stage time.
 
 `scripts/layout_picture.py` and `scripts/gds_picture.py` draw the layout

@@ -146,3 +146,27 @@ set sram_offsets {100 100 100 100 100 100 100 100}
 # clock leaves over long_leaf um are split into groups of leaf_group um
 set long_leaf 80
 set leaf_group 40
+
+# step times
+# Each long-running command of a stage logs its wall-clock time
+# (FLW-0094), so that a stage's time can be split among its steps.
+set ::step_starts {}
+proc step_enter {command op} {
+  lappend ::step_starts [clock milliseconds]
+}
+proc step_leave {command code result op} {
+  set start [lindex $::step_starts end]
+  set ::step_starts [lrange $::step_starts 0 end-1]
+  utl::info FLW 94 [format "step %s: %.1f s" [lindex $command 0] \
+    [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+foreach command {read_db write_db read_sdc read_spef global_placement remove_buffers
+    buffer_ports repair_design repair_timing repair_clock_inverters
+    clock_tree_synthesis detailed_placement optimize_mirroring pin_access
+    global_route detailed_route estimate_parasitics extract_parasitics
+    check_placement check_antennas report_checks} {
+  if {[info commands ::$command] ne ""} {
+    trace add execution ::$command enter step_enter
+    trace add execution ::$command leave step_leave
+  }
+}

@@ -90,17 +90,33 @@ proc all_crossbar_registers {} {
   return $pins
 }
 
-# the partition's own insertion delay from its slow timing model, in ps
-proc partition_insertion {pin} {
+# the partition's own insertion delay from its slow timing model, in ps: its
+# latest register (max), or the middle of its registers' range (middle),
+# halfway between its earliest and latest. The top balances its registers to
+# the middle, where the partition's port budgets take the outside's clock,
+# at its registers' mean arrival; balanced to the latest, the top's boundary
+# registers stood about 45 ps late of the partition's (budgets-final-10).
+proc partition_insertion {pin {which max}} {
   global lane_views
   set file [open $lane_views/pcs_lane_ss.lib]
   set model [read $file]
   close $file
   set start [string first "pin(\"$pin\")" $model]
-  if {$start < 0 || ![regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"} $model -> delay]} {
-    utl::error FLW 41 "no clock tree arc on $pin in the partition's slow model"
+  set delays {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"}]
+    if {$start < 0 || ![regexp -start $start $pattern $model -> delay]} {
+      utl::error FLW 41 "no $type clock tree arc on $pin in the partition's slow model"
+    }
+    dict set delays $type $delay
   }
-  return $delay
+  if {[dict get $delays min] > [dict get $delays max]} {
+    utl::error FLW 95 "$pin: the partition's earliest register ([dict get $delays min]) after its latest ([dict get $delays max])"
+  }
+  if {$which eq "max"} {
+    return [dict get $delays max]
+  }
+  expr {([dict get $delays min] + [dict get $delays max]) / 2.0}
 }
 
 # One more buffer in front of the loads, which share one net. The buffer
@@ -407,13 +423,13 @@ proc balance_clock {clock lane_pins lane_pin mux_pin {lane_loads {}} {skip {}}} 
   if {![llength $lane_loads]} {
     set lane_loads $lane_pins
   }
-  set internal [partition_insertion $lane_pin]
+  set internal [partition_insertion $lane_pin middle]
   set lane 0
   foreach pin $lane_pins {
     set lane [expr {max($lane, [lane_arrival $pin $clock $internal])}]
   }
   set top [register_mean $clock $skip]
-  utl::info FLW 44 [format "%s: partition registers at %.0f ps (%.0f inside), top registers at %.0f ps" $clock $lane $internal $top]
+  utl::info FLW 44 [format "%s: partition registers at %.0f ps (%.0f inside, the middle of their range), top registers at %.0f ps" $clock $lane $internal $top]
   if {$lane < $top} {
     foreach pin $lane_pins load $lane_loads {
       delay_chain clock_delay_[regsub -all {\W+} $pin _] [list [iterm $load]] \
@@ -428,7 +444,7 @@ proc balance_clock {clock lane_pins lane_pin mux_pin {lane_loads {}} {skip {}}} 
 # Each lane's crossbar registers are delayed at their mux input (clock mux
 # pin mux_input) until they arrive with the partition's registers.
 proc balance_crossbar {clock mux_input lane_pin} {
-  set internal [partition_insertion $lane_pin]
+  set internal [partition_insertion $lane_pin middle]
   for {set lane 0} {$lane < 8} {incr lane} {
     set pin u_lane$lane/$lane_pin
     set registers [crossbar_registers $lane]
@@ -447,7 +463,12 @@ proc delay_port {clock port target} {
 # net of the ungated core clock tree, among those within reach, whose
 # arrival is nearest the registers' mean less the scheduled offset less the
 # buffer's stage. The stage is taken at first as one delay step and then as
-# measured, for a second choice.
+# measured, for a second choice. A net is within reach where any of its
+# pins is, the driver or a sink, and is taken at that pin's arrival, since
+# a net can be tapped anywhere along its route. Searched by driver alone,
+# the taps found no net early enough near SRAMs 0, 1, 2 and 7 and stood 74
+# to 140 ps late (top-cts-11); the tree's upper nets run from drivers that
+# may stand farther off to sinks that may lie near those SRAMs.
 proc clock_candidates {} {
   set candidates {}
   foreach net [[ord::get_db_block] getNets] {
@@ -457,11 +478,16 @@ proc clock_candidates {} {
       if {[$pin isOutputSignal]} { set driver $pin }
     }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-    if {![dict exists $arrivals core_clk ss]} continue
-    lassign [$driver getAvgXY] found x y
-    lappend candidates [list $net $x $y [expr {[dict get $arrivals core_clk ss] * 1e12}]]
+    # the driver and the tree's buffers that the net drives; its registers
+    # are the tree's leaves, later than any target
+    foreach pin [$net getITerms] {
+      if {![string match BUF* [[[$pin getInst] getMaster] getName]]} continue
+      set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+      if {![dict exists $arrivals core_clk ss]} continue
+      lassign [$pin getAvgXY] found x y
+      lappend candidates [list $net $x $y [expr {[dict get $arrivals core_clk ss] * 1e12}]]
+    }
   }
   return $candidates
 }

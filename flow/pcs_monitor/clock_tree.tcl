@@ -33,9 +33,13 @@ proc before_clock_tree {} {
   }
 }
 
-# clock arrival at SS, in ps
-proc pin_arrival {pin clock} {
-  sta::worst_slack_cmd max
+# clock arrival at SS, in ps, after bringing the timer up to date (update
+# 0 reads the arrival as it stands, for a loop over pins with no change
+# between them)
+proc pin_arrival {pin clock {update 1}} {
+  if {$update} {
+    sta::worst_slack_cmd max
+  }
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   expr {[dict get $arrivals $clock ss] * 1e12}
 }
@@ -65,10 +69,14 @@ proc clock_sinks {driver} {
   return $found
 }
 
+# The timer is brought up to date once for all the pins: with an update at
+# each pin, the 48 means of the clock-tree stage took 1,144 s of its 2,100
+# (cts-profile-12).
 proc pins_mean {pins clock} {
+  sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin $clock]}]
+    set total [expr {$total + [pin_arrival $pin $clock 0]}]
   }
   expr {$total / [llength $pins]}
 }
@@ -418,18 +426,20 @@ proc lane_arrival {pin clock internal} {
 
 # A partition is delayed at lane_loads, the pins that carry its clock, and
 # the top at its clock mux; skip names the top's registers that are
-# balanced on their own.
-proc balance_clock {clock lane_pins lane_pin mux_pin {lane_loads {}} {skip {}}} {
+# balanced on their own; which says where in the partition's register range
+# the top balances (partition_insertion).
+proc balance_clock {clock lane_pins lane_pin mux_pin {lane_loads {}} {skip {}} {which middle}} {
   if {![llength $lane_loads]} {
     set lane_loads $lane_pins
   }
-  set internal [partition_insertion $lane_pin middle]
+  set internal [partition_insertion $lane_pin $which]
   set lane 0
   foreach pin $lane_pins {
     set lane [expr {max($lane, [lane_arrival $pin $clock $internal])}]
   }
   set top [register_mean $clock $skip]
-  utl::info FLW 44 [format "%s: partition registers at %.0f ps (%.0f inside, the middle of their range), top registers at %.0f ps" $clock $lane $internal $top]
+  utl::info FLW 44 [format "%s: partition registers at %.0f ps (%.0f inside, %s), top registers at %.0f ps" $clock $lane $internal \
+    [dict get {max "the latest" middle "the middle of their range"} $which] $top]
   if {$lane < $top} {
     foreach pin $lane_pins load $lane_loads {
       delay_chain clock_delay_[regsub -all {\W+} $pin _] [list [iterm $load]] \
@@ -443,8 +453,8 @@ proc balance_clock {clock lane_pins lane_pin mux_pin {lane_loads {}} {skip {}}} 
 
 # Each lane's crossbar registers are delayed at their mux input (clock mux
 # pin mux_input) until they arrive with the partition's registers.
-proc balance_crossbar {clock mux_input lane_pin} {
-  set internal [partition_insertion $lane_pin middle]
+proc balance_crossbar {clock mux_input lane_pin {which middle}} {
+  set internal [partition_insertion $lane_pin $which]
   for {set lane 0} {$lane < 8} {incr lane} {
     set pin u_lane$lane/$lane_pin
     set registers [crossbar_registers $lane]
@@ -522,6 +532,7 @@ proc connect_sram_clocks {offsets reach} {
   set mean [register_mean core_clk]
   set candidates [clock_candidates]
   set buffers {}
+  set chosen {}
   foreach pin $sram_clock_pins {
     lassign [$pin getAvgXY] found px py
     set target [sram_target $pin $mean $offsets]
@@ -545,10 +556,19 @@ proc connect_sram_clocks {offsets reach} {
     set best [nearest_candidate $candidates $px $py $reach [expr {$target - $stage}]]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $best 0]
-    utl::info FLW 46 [format "%s through its own buffer (%.0f ps) on %s, %.0f ps for a target of %.0f" \
-      $name $stage [[lindex $best 0] getName] [expr {[lindex $best 2] + $stage}] $target]
+    lappend chosen [list $name $stage [[lindex $best 0] getName] [expr {[lindex $best 2] + $stage}] $target]
   }
   estimate_parasitics -placement
+  # The choice is made on each net's arrival before the taps load it; the
+  # arrival measured once every tap hangs on the tree is reported beside it.
+  # On top-cts-12 SRAMs 1 to 5 read 63 to 106 ps later at the end of the
+  # stage than the choice expected (core-clock-probe-12).
+  sta::worst_slack_cmd max
+  foreach entry $chosen {
+    lassign $entry name stage net expected target
+    utl::info FLW 46 [format "%s through its own buffer (%.0f ps) on %s, %.0f ps expected and %.0f ps measured for a target of %.0f" \
+      $name $stage $net $expected [pin_arrival $name/clk core_clk 0] $target]
+  }
 }
 
 # scan_clk tree
@@ -801,12 +821,18 @@ proc after_clock_tree {} {
   balance_scan_clock
   set lane_pins [lmap lane {0 1 2 3 4 5 6 7} {expr {"u_lane$lane/core_clk"}}]
   set taps [lmap lane {0 1 2 3 4 5 6 7} {expr {"core_trunk_tap$lane/A"}}]
-  balance_clock core_clk $lane_pins core_clk u_core_clock_mux/u_mux/A1 $taps [all_crossbar_registers]
+  # core_clk balances to the partitions' latest registers: its delay chains
+  # stand ahead of each lane's clock tap, which the lane's crossbar
+  # registers share, and those stand later than the partition's already
+  # (the crossbar's clock mux and tree); balanced to the middle, the chains
+  # took them 22 ps later still, and global route read setup at -77.3 ps
+  # from lane 0's crossbar registers at 824 ps (top-grt-12).
+  balance_clock core_clk $lane_pins core_clk u_core_clock_mux/u_mux/A1 $taps [all_crossbar_registers] max
   for {set lane 0} {$lane < 8} {incr lane} {
     balance_clock rx_clk_$lane [list u_lane$lane/rx_clk] rx_clk [format {receive\[%d\].u_rx_clock_mux/u_mux/A1} $lane]
   }
   add_delay_chains
-  balance_crossbar core_clk A1 core_clk
+  balance_crossbar core_clk A1 core_clk max
   add_delay_chains
   delay_port core_clk core_clk [dict get $clock_targets core_clk]
   for {set lane 0} {$lane < 8} {incr lane} {

@@ -158,6 +158,21 @@ proc add_clock_stage {loads name} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# The stage that a buffer makes, taken out again: its loads go back on its
+# input's net.
+proc remove_clock_stage {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $buffer} continue
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 proc measure_delays {} {
@@ -195,7 +210,7 @@ proc add_delay_chains {} {
         }
       }
       for {set i 0} {$i < $count} {incr i} {
-        add_clock_stage [dict get $chain loads] $name
+        dict set delay_chains $name buffer [add_clock_stage [dict get $chain loads] $name]
       }
       dict set delay_chains $name last $count
       dict set delay_chains $name before [dict get $chain now]
@@ -212,6 +227,35 @@ proc add_delay_chains {} {
       }
       dict set delay_chains $name step $step
     }
+  }
+  # A chain that ends more than half a stage past its target gives back its
+  # last stage where that comes nearer: on the twelfth pass's tree a last
+  # stage of about 40 ps took the receive capture registers of lanes 1 and
+  # 4 28 ps past the partitions' middle, and their flat rx_clk skew to 84 and
+  # 87 ps against 60 for the other lanes (budgets-final-12).
+  set taken {}
+  dict for {name chain} $delay_chains {
+    if {![dict exists $chain buffer]} continue
+    set over [expr {[dict get $chain now] - [dict get $chain target]}]
+    if {[dict get $chain stages] > 0 && $over > [dict get $chain step] / 2} {
+      remove_clock_stage [dict get $chain buffer]
+      lappend taken $name [dict get $chain now]
+    }
+  }
+  if {[llength $taken]} {
+    measure_delays
+    foreach {name with} $taken {
+      dict with delay_chains $name {
+        if {abs($now - $target) < abs($with - $target)} {
+          incr stages -1
+          utl::info FLW 96 [format "%s: last stage given back, %.0f ps for a target of %.0f (%.0f ps with it)" $name $now $target $with]
+        } else {
+          add_clock_stage $loads $name
+          utl::info FLW 96 [format "%s: last stage kept, %.0f ps for a target of %.0f (%.0f ps without it)" $name $with $target $now]
+        }
+      }
+    }
+    measure_delays
   }
   dict for {name chain} $delay_chains {
     dict with chain {
@@ -823,10 +867,12 @@ proc after_clock_tree {} {
   set taps [lmap lane {0 1 2 3 4 5 6 7} {expr {"core_trunk_tap$lane/A"}}]
   # core_clk balances to the partitions' latest registers: its delay chains
   # stand ahead of each lane's clock tap, which the lane's crossbar
-  # registers share, and those stand later than the partition's already
-  # (the crossbar's clock mux and tree); balanced to the middle, the chains
-  # took them 22 ps later still, and global route read setup at -77.3 ps
-  # from lane 0's crossbar registers at 824 ps (top-grt-12).
+  # registers share, and those of lanes 0 and 7 stand later than the
+  # partition's however the chains are set (their crossbar clock mux and
+  # tree alone are too slow). Balanced to the middle, every partition's chain
+  # took a stage more and those registers 24 ps later still (top-cts-12
+  # against top-cts-12b), and global route read setup at -77.3 ps from lane
+  # 0's crossbar registers (top-grt-12) against -25.6 ps (top-grt-12b).
   balance_clock core_clk $lane_pins core_clk u_core_clock_mux/u_mux/A1 $taps [all_crossbar_registers] max
   for {set lane 0} {$lane < 8} {incr lane} {
     balance_clock rx_clk_$lane [list u_lane$lane/rx_clk] rx_clk [format {receive\[%d\].u_rx_clock_mux/u_mux/A1} $lane]

@@ -821,6 +821,159 @@ and DRC have no figure before the clock tree and routing stages.
      - 0 on every layer
      - 
      - 1,250,384 um
+   * - ``make-signoff-12``
+     - 36d26ac
+     - ``make -C flow NUM_CORES=12 lane-final`` from an empty build folder (23:57, 1,830 s), then ``make signoff NUM_CORES=12 LANE_CORES=12 JOBS=8 LANE_JOBS=3 RECORD=--record`` from 00:27:48: the top built 11,458 s after its start, its sign-off run after that (stage times in ``make_signoff_12.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``lane-route-12``
+     - 36d26ac
+     - the partition in ``make-signoff-12``, twelve threads, 1,830 s to its views; models with hold on 25 scan and settings inputs (FLW-0093); slow model's clock tree arcs 172.1 to 217.4 ps (``core_clk``), 237.7 to 294.9 ps (``rx_clk``), up to 359.8 ps (``scan_clk``)
+     - 
+     - 
+     - 
+     - 
+     - 0 violations after detailed route
+     - 
+   * - ``lane-signoff-12``
+     - 36d26ac (database of ``lane-route-12``)
+     - the partition's sign-off run in ``make-signoff-12``, three jobs, ``--record``, 1,655 s: SIGNOFF PASS, 27 checks pass (excerpt ``lane_signoff_12.txt``); every figure as ``lane-signoff-11``
+     - +49.0
+     - 
+     - +2.2
+     - 
+     - routing, DRC and LVS trace pass
+     - power 16.48 mW; cell area 5,801.2 um2; wire 185,900 um
+   * - ``top-cts-12``
+     - 36d26ac
+     - the top's clock tree in ``make-signoff-12``, twelve threads, 2,100 s; balanced to the middle of the partition's register range; SRAM taps at any buffer pin of a net (excerpt ``top_cts_grt_12.txt``)
+     - +1.61
+     - 
+     - after repair (4,827 hold buffers, 2,962 endpoints)
+     - 
+     - 
+     - core_clk 562 to 706 ps at SS, skew 143 ps; rx_clk_N skew 45 to 47 ps (the tree's report)
+   * - ``core-clock-probe-12``
+     - 36d26ac (``scripts/core_clock_spread_probe.tcl``, committed after the run)
+     - the spread of core_clk over the top's registers on ``top-cts-12``, placement estimates: 562.5 to 706.0 ps, mean 609.5; 576 crossbar registers over 660 ps; SRAM clocks -82.9 to +14.3 ps from the mean
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-profile-12``
+     - 36d26ac
+     - the clock-tree stage with its commands and level procedures timed (the instrumentation of ``scripts/cts_profile.sh``), one thread, on ``top-cts-12``'s detailed-placement database: 12,274 timer updates take 1,434 s, 1,144 s of them in 48 means (excerpt ``cts_profile_12.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-grt-12``
+     - 36d26ac
+     - the top's global route in ``make-signoff-12``, twelve threads, 1,658 s (slew repair 857 s)
+     - -77.32
+     - -7,768
+     - left to the routed ECO
+     - 0 on every layer
+     - 
+     - 1,252,107 um; core_clk 603 to 831 ps at SS
+   * - ``grt-clock-probe-12``
+     - 36d26ac
+     - the worst setup path of ``top-grt-12`` with its clock expanded, on placement estimates and on a new global route of the same database, two threads (``scripts/setup_path_probe.tcl``, committed after the run from the copy that ran, which had the endpoint written in): lane 0's crossbar clock mux 132 ps, the core trunk's halves 60 to 120 ps slower on the global router's estimate
+     - +100.3 (placement estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-cts-12b``
+     - b24347b's balance on 36d26ac (scratch worktree)
+     - the clock tree on ``top-cts-12``'s detailed-placement database, two threads, 2,079 s, with core_clk and the crossbar balanced to the partitions' latest register again
+     - 
+     - 
+     - after repair (4,825 hold buffers)
+     - 
+     - 
+     - core_clk 562 to 682 ps at SS, skew 119 ps
+   * - ``top-grt-12b``
+     - as ``top-cts-12b``
+     - its global route, two threads, 2,280 s
+     - -25.64
+     - -49
+     - left to the routed ECO
+     - 
+     - 
+     - core_clk 588 to 786 ps at SS
+   * - ``top-cts-12c``
+     - b24347b
+     - as ``top-cts-12b`` with the timer updated once for each mean: 870 s, the same log lines; the SRAM taps measured at 528 to 629 ps for a target of 501 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-profile-12d``
+     - b24347b
+     - ``scripts/cts_profile.sh`` on the same database, one thread: 179 timer updates, 425 s; the level's balancing 561 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-cts-12e``
+     - ec1fc31
+     - as ``top-cts-12c`` with a chain's last stage given back where it ends more than half a stage past its target (FLW-0096, 21 chains), two threads, 1,283 s on a loaded machine
+     - 
+     - 
+     - after repair (3,793 hold buffers, 2,715 endpoints)
+     - 
+     - 
+     - core_clk 573 to 664 ps at SS, skew 91 ps; receive muxes of lanes 1 and 4 at 307 and 308 ps for 303
+   * - ``top-grt-12e``
+     - ec1fc31
+     - the global route of ``top-cts-12e``, two threads, 2,991 s on a loaded machine
+     - -31.60
+     - -34.1
+     - left to the routed ECO
+     - 0 on every layer
+     - 
+     - 1,248,254 um; core_clk 602 to 780 ps at SS, skew 178 ps
+   * - ``model-check-12``
+     - ec1fc31
+     - the clock tree's reading of the partition's slow model (``partition_insertion``) on a copy of ``lane-route-12``'s model with its earliest ``core_clk`` register set after its latest: ``[ERROR FLW-0095] core_clk: the partition's earliest register (999.0) after its latest (217.44348)``; on the real model 194.8 ps (middle) and 217.4 ps (latest) for ``core_clk``, 266.3 ps for ``rx_clk``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``budgets-final-12``
+     - 36d26ac
+     - ``NUM_CORES=3 scripts/budgets.sh final`` in ``make-signoff-12``: 146 pass, 17 fail (excerpt ``budgets_final_12.txt``)
+     - -35.9 (flat)
+     - -4,580.5 (flat)
+     - -4.0 (flat, functional, FF); -47.4 (flat, shift, FF); +19.5 (flat, shift, SS)
+     - 
+     - 
+     - rx_clk_N skew 59.6 to 61.6 ps (lanes 0, 2, 3, 5, 6, 7), 86.8 and 83.6 ps (lanes 1, 4); core_clk skew 276.4 ps; hold buffers top 7.92%, partition 2.14%; SLVT top 2.5%
+   * - ``top-signoff-12``
+     - 36d26ac (database of ``make-signoff-12``)
+     - the top's sign-off run in ``make-signoff-12``, eight jobs, ``--record``, 6,037 s: SIGNOFF FAIL, 26 checks pass; slack, clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns at SS on the crossbar's word selects) fail (excerpt ``top_signoff_12.txt``)
+     - -35.4
+     - 
+     - -2.0 (functional, FF), -47.7 (shift, FF)
+     - 
+     - routing, DRC (258 rules) and LVS trace pass
+     - power 213.56 mW; cell area 8,450.1 um2; wire 1,147,900 um; IR drop 1.09%
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -871,6 +1024,11 @@ Records of the runs that decided something:
   settings inputs, the partition signed off again, the top's clock tree and
   global route, the SRAM taps against the 100 ps targets, and the stage
   times of this machine
+- ``twelfth_pass.rst``: both levels and both sign-off runs from an empty
+  build folder in one session, the top balanced to the middle of the
+  partition's register range (kept for ``rx_clk_N``, taken back for
+  ``core_clk``), the SRAM taps' measured arrival, where the clock-tree
+  stage spends its time, and the delay chains' last stage given back
 - ``result_timing.rst``: the solver's exact edge count checked at the top's
   ports, one definition of the elastic buffer's fill, the mutants caught and
   those that survive, and the time of ``make test``
@@ -901,3 +1059,8 @@ from those runs' logs.
 eleventh pass's global-route database (``top-grt-11``).
 ``make_signoff_11.txt``, ``lane_signoff_11.txt`` and ``top_cts_grt_11.txt``
 are excerpts copied from the logs of ``make-signoff-11``.
+``pcs_monitor_final_12.png`` is ``scripts/layout_picture.py --plan`` on the
+twelfth pass's final database of the top (``make-signoff-12``).
+``make_signoff_12.txt``, ``lane_signoff_12.txt``, ``top_signoff_12.txt``,
+``budgets_final_12.txt``, ``top_cts_grt_12.txt`` and ``cts_profile_12.txt``
+are excerpts copied from the logs of the twelfth pass's runs.

@@ -14,16 +14,16 @@ pcs_lane,synth_cells,39598
 pcs_lane,timed_endpoints,12495
 pcs_lane,wire_length_um,185905
 pcs_monitor,bench_line_rate_pct,100
-pcs_monitor,cell_area_um2,8379.02
+pcs_monitor,cell_area_um2,8450.07
 pcs_monitor,core_area_um2,246534
 pcs_monitor,die_area_um2,249117
 pcs_monitor,excepted_endpoints,766
 pcs_monitor,exceptions,24
-pcs_monitor,hold_slack_ns,0.001452
+pcs_monitor,hold_slack_ns,-0.047674
 pcs_monitor,max_delays_ns,2.941
 pcs_monitor,period_ns,0.941
-pcs_monitor,power_mw,213.277
-pcs_monitor,setup_slack_ns,0.002265
+pcs_monitor,power_mw,213.558
+pcs_monitor,setup_slack_ns,-0.035428
 pcs_monitor,synth_cells,45570
 pcs_monitor,timed_endpoints,40094
-pcs_monitor,wire_length_um,1.14577e+06
+pcs_monitor,wire_length_um,1.14791e+06

@@ -40,7 +40,7 @@ foreach command {register_mean pin_arrival pins_mean measure_delays add_delay_ch
     ::clock_arrival::macros after_clock_tree before_clock_tree scan_domain_mean add_clock_stage
     nearest_candidate lane_arrival sta::worst_slack_cmd estimate_parasitics clock_tree_synthesis
     repair_design repair_timing detailed_placement read_sdc report_clock_latency_summary
-    report_checks partition_hold_uncertainty} {
+    report_checks} {
   if {[info commands $command] ne ""} {
     trace add execution $command enter prof_enter
     trace add execution $command leave prof_leave

@@ -11,54 +11,53 @@ lane, and serves a request/acknowledge register port. Transmitted marker
 codewords carry the lane's status, with their parity patched. No data is
 corrected.
 
-![the top after global route: the L, its eight lane partitions and eight SRAMs over a grey fill of standard cells](runs/pcs_monitor_global_route.png)
+![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_12.png)
 
-*The top after global route in run `top-route-5c` (475340b): lanes 0 to 7
+*The top's final database in run `make-signoff-12` (36d26ac): lanes 0 to 7
 (blue) on the south strip, the histogram SRAMs 0 to 7 (red) in pairs along
-the upper leg's north edge, the top's 56,077 standard cells in grey, and the
-notch left for the chip's management controller. Drawn by
-`scripts/layout_picture.py --plan` from the stage's database.*
+the upper leg's north edge, the top's standard cells in grey, and the notch
+left for the chip's management controller. Drawn by
+`scripts/layout_picture.py --plan` from the final database.*
 
 ## Targets and results
 
 Figures name their run (see `runs/README.rst`) and the commit of the scripts
-that made it. The tenth pass's figures (`lane-signoff-10`, `top-signoff-10`,
-`budgets-final-10`) come from the ECO stage at df4c3dc and the
-threshold-voltage stage at b5e634b on `top-route-8`'s routed database
-(857bb3a), with the partition's `lane-route-7`. Partition figures come from its sign-off run on its routed
-database (`lane-signoff-3` at 2c8c0aa, database of `lane-route-3`); the
-top's from its sign-off run on its fourth-pass database (`top-signoff-5` at
-ae36995, database of `top-route-5`) or, where named, the flow's own reports;
-flat figures across the hierarchy from the project's own scripts on both
-levels' final databases with the flow's extracted parasitics
-(`budgets-final-5` at ae36995, `lane-route-3` and `top-route-5`).
+that made it. They come from the twelfth pass, the last `make signoff` from
+an empty build folder (`make-signoff-12` at 36d26ac): the partition's
+sign-off run (`lane-signoff-12`), the top's (`top-signoff-12`) and the
+project's own scripts on both final databases with the flow's extracted
+parasitics (`budgets-final-12`). That build balanced `core_clk` to the
+middle of the partition's register range, which b24347b takes back, so
+the top's setup and hold figures are worse than the tenth pass's, which
+are given beside them (`top-signoff-10` at b5e634b on `top-route-8`).
+Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +49.0 ps (`lane-signoff-10`); top +2.3 ps (`top-signoff-10`: the ECO and threshold-voltage stages of the tenth pass on `top-route-8`); flat +2.2 ps | `lane-signoff-10` at 8c70cf2; `top-signoff-10` at b5e634b; `budgets-final-10` at b5e634b |
-| hold, functional mode | slack >= 0 at every corner | partition meets (+2.2 ps, its worst over both modes); top +17.6 ps (SS), +7.6 ps (TT), +1.5 ps (FF); flat +17.6 ps (SS), +1.5 ps (FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
-| hold, shift mode | slack >= 0 at every corner | partition meets (`lane-signoff-10`); top +7.6 ps (SS, TT), +1.5 ps (FF); flat -15.2 ps (SS) and -28.9 ps (FF), missed: the top's `scan_in` ports into lane 0's first chain registers, which the partition's timing models did not check for hold (they do from d133752, `lane-route-11`; the top has not yet been routed and repaired on those models), and lane 4's elastic buffer into the crossbar (-2.7 ps at FF) | `lane-signoff-10`; `top-signoff-10`; `budgets-final-10` |
-| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +222.5 ps (functional), +545.9 ps (shift); missed on shift hold | `budgets-final-10` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 532.1 to 709.2 ps, mean 617.4 ps (2,321 of 11,002 registers outside 595 +/- 50 ps), skew 177.0 ps, missed; the latest are lane 0's crossbar stage registers | own `clock_report.tcl`, `budgets-final-10` |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat 287.2 to 399.2 ps, mean 309.5 to 310.7 ps, skew 107.0 to 111.5 ps, missed: the partition's registers about 45 ps earlier than its model gives the top | own `clock_report.tcl`, `budgets-final-10` |
-| partition's own insertion | what the top leaves it | `core_clk` 217 ps, `rx_clk` 295 ps, `scan_clk` 360 ps from its pins (final slow model) | `lane-route-3` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | tenth pass (built to 80 ps): SRAMs 21.0 to 105.8 ps early at SS, all within the limit; SRAM 0 51 ps from the arrival its tree gave it (50 allowed). Eleventh pass (built to the 100 ps targets): the tree's taps reach 510 to 537 ps for SRAMs 3 to 6 and only 575 to 641 ps for SRAMs 2, 7, 1 and 0 against a target of 501 ps, missed; no routed figure yet | own `offset_report.py`, `budgets-final-10`; `sram-targets-9`; `top-cts-11` at d133752 |
-| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 7.33% (6,024 cells, 614.2 of 8,379.0 um2) | own `hold_buffers.tcl`, `budgets-final-10` |
-| SLVT share | at most 35% of cells | partition 0.0%, top 1.3% (803 of 60,269 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-10` |
-| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.1% routed; top 53.0% at the start | `lane-signoff-3`; `budgets-final-5` |
-| channels between partitions | at most 10 um | 8.64 um | `budgets-final-5` |
-| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-10` |
-| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-10` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.09% | `lane-signoff-3`; `top-signoff-10` |
-| power | | partition 16.48 mW on the present bench's workload; top 213.28 mW with its eight partitions, on the workload | `lane-signoff-10`; `top-signoff-10` |
-| routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation, routing, DRC (508 of 2,538 windows, the check's sample) and LVS trace pass | `lane-signoff-10`; `top-signoff-10` |
-| electrical | Liberty's and the SDC's limits | partition passes; top passes, 13 of 13 items | `lane-signoff-10`; `top-signoff-10` |
-| planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 43,579 from synthesis, 54,810 at the final stage | `lane-signoff-3`; `top-signoff-5`, `budgets-final-5` |
-| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-3`; `top-signoff-5` |
+| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`) | `lane-signoff-12`, `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b |
+| hold, functional mode | slack >= 0 at every corner | partition meets (+2.2 ps, its worst over both modes); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-12`; `top-signoff-12`; `budgets-final-12` |
+| hold, shift mode | slack >= 0 at every corner | partition meets; top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752) | `lane-signoff-12`; `top-signoff-12`; `budgets-final-12` |
+| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +176.5 ps (functional), +555.1 ps (shift); missed on functional setup and on hold at FF | `budgets-final-12` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 548.6 to 825.0 ps, mean 639.9 ps, skew 276.4 ps, missed: the crossbar's registers of lanes 0 and 7 latest, 24 ps later than before with the balance to the partitions' middle (taken back); 177.0 ps in `budgets-final-10`. At the clock tree of ec1fc31 the top's own registers span 91 ps (`top-cts-12e`, not yet routed) | own `clock_report.tcl`, `budgets-final-12`; `top-cts-12e` |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 59.6 to 61.6 ps for lanes 0, 2, 3, 5, 6 and 7 (107.0 to 111.5 ps in `budgets-final-10`), met with the receive registers balanced to the middle of the partition's range; 86.8 and 83.6 ps for lanes 1 and 4, missed (a delay chain's last stage 28 ps past the middle; ec1fc31 gives it back, `top-cts-12e`); insertion means 327.4 to 350.9 ps, the window missed by one scan lockup latch a lane (391 ps) and by lanes 1 and 4 (from 306 ps) | own `clock_report.tcl`, `budgets-final-12` |
+| partition's own insertion | what the top leaves it | `core_clk` 172 to 217 ps, `rx_clk` 238 to 295 ps, `scan_clk` up to 360 ps from its pins (final slow model's clock tree arcs) | `lane-route-12` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 48.2 to 114.5 ps early at SS, all within the limit; SRAMs 0 to 5 and 7 31 to 52 ps short of the 100 ps targets, missed; SRAMs 0 to 3 55 to 65 ps from the arrival their tree recorded (50 allowed) | own `offset_report.py`, `budgets-final-12`; `sram-targets-9` |
+| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 7.92% (6,560 cells, 668.9 of 8,450.1 um2); at the clock tree of ec1fc31, 3,793 hold buffers against 4,827 (`top-cts-12e`) | own `hold_buffers.tcl`, `budgets-final-12` |
+| SLVT share | at most 35% of cells | partition 0.0%, top 2.5% (1,519 of 60,887 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-12` |
+| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.1% routed; top 53.2% at the start | `lane-signoff-3`; `budgets-final-12` |
+| channels between partitions | at most 10 um | 8.64 um | `budgets-final-12` |
+| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-12` |
+| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-12` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.09% | `lane-signoff-3`; `top-signoff-12` |
+| power | | partition 16.48 mW on the present bench's workload; top 213.56 mW with its eight partitions, on the workload | `lane-signoff-12`; `top-signoff-12` |
+| routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass | `lane-signoff-12`; `top-signoff-12` |
+| electrical | Liberty's and the SDC's limits | partition passes; top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (`transmit_lane[2].u_word_select`), and over it at TT too; the clocks check fails 2 of 37 items | `lane-signoff-12`; `top-signoff-12` |
+| planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 45,570 from synthesis | `lane-signoff-12`; `top-signoff-12` |
+| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-12`; `top-signoff-12` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-10`, and with the same figures on its rebuild from an empty build folder, `lane-signoff-11`); top: SIGNOFF FAIL in `top-signoff-10`, 28 checks pass and slack fails only on its own pending row, under which nothing failed (cut since); the slack check alone then passes, 36 of 36 items (`top-slack-10`, SIGNOFF PARTIAL); a whole run without the row has not been made, so the top is not signed off | `lane-signoff-10`; `lane-signoff-11` at d133752; `top-signoff-10`; `top-slack-10` at e1b738c |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-12`, with the figures of `lane-signoff-10` and `-11`); top: SIGNOFF FAIL in `top-signoff-12`, 26 checks pass; slack (setup -35.4 ps, hold -2.0 ps functional and -47.7 ps shift at FF), clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns against 0.32 ns) fail. Closest earlier: `top-signoff-10`, every check but its own stale pending row. The top is not signed off | `lane-signoff-12`, `top-signoff-12` at 36d26ac; `top-signoff-10` at b5e634b |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -153,9 +152,30 @@ Open:
   session landed: the top's stages ran 1.9 to 2.8 times as long as on the
   machine of the eighth pass. The top has no routed database, sign-off or
   own-script figures on this build.
-- `make signoff` has not yet run to its end in one session (see below).
+- The twelfth pass (`runs/twelfth_pass.rst`) rebuilt both levels from an
+  empty build folder (`make-signoff-12` at 36d26ac) and ran every stage
+  and both sign-off runs in one session. The partition signs off again with
+  every figure unchanged (`lane-signoff-12`). The top balanced its
+  registers to the middle of the partition's register range: for
+  `rx_clk_N` that brought the flat skew to about 60 ps for six lanes (107
+  to 111 ps before), but for `core_clk` it took the crossbar's registers
+  of lanes 0 and 7 24 ps later, and the top's setup failed from global
+  route on (-77.3 ps there, -35.4 ps at sign-off); `core_clk` is
+  balanced to the partitions' latest register again from b24347b
+  (`top-grt-12b`: -25.6 ps at global route, TNS -49 ps). The flat
+  shift-hold misses into the partitions' scan inputs are gone with the
+  models' hold checks. The top's sign-off: SIGNOFF FAIL on slack, clocks (the flag registers' port skew) and electrical (slew on the crossbar's word selects), 26 checks pass, DRC, LVS trace, routing and IR drop among them.
+  After the run, on the same placement: the clock tree's balancing reads
+  the timer once for each mean (its stage 870 s against 2,079 s with the
+  same result, `top-cts-12c`), and a delay chain that ends more than half
+  a stage past its target gives its last stage back (`top-cts-12e`:
+  `core_clk` skew 91 ps at the tree, 3,793 hold buffers against 4,827;
+  setup -31.6 ps at its global route, `top-grt-12e`). Neither has been
+  through detailed route.
+- One `make signoff` from an empty build folder took 5 h 22 min (19,325 s) on this
+  machine, over the five hours (see below).
 
-`runs/eleventh_pass.rst` records the last pass, and `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
+`runs/twelfth_pass.rst` records the last pass, and `runs/eleventh_pass.rst`, `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.
@@ -219,7 +239,7 @@ repeats exactly only at the same count), `LANE_JOBS` the cores of its
 sign-off and of the own scripts, and `RECORD=--record` writes the sign-off
 figures to `runs/signoff.csv`.
 
-`make signoff` has not yet finished in one go. The fifth pass started it
+Before the twelfth pass `make signoff` had not finished in one go. The fifth pass started it
 on a clean checkout with an empty build folder (`make signoff
 NUM_CORES=12 LANE_CORES=8 JOBS=11 LANE_JOBS=3`): the partition took 66
 minutes to its views (3,949 s) and its sign-off 39 minutes beside the
@@ -240,6 +260,20 @@ top took 3 h 33 min from the start to its detailed route (global placement
 was still running when the session landed (second pass, 18,577 markers
 after the first, at 23:22). `runs/make_signoff_11.txt` has
 every stage time.
+
+The twelfth pass ran both levels and both sign-off runs from an empty
+build folder in one session (`make-signoff-12` at 36d26ac): the partition
+(`make -C flow NUM_CORES=12 lane-final`) in 1,830 s, then `make signoff
+NUM_CORES=12 LANE_CORES=12 JOBS=8 LANE_JOBS=3 RECORD=--record`, which found
+the partition built, ran its sign-off beside the top's flow (1,655 s), built
+the top in 11,458 s (clock tree 2,100 s, global route 1,658 s, detailed
+route 3,627 s, ECO 2,301 s) and ran the top's sign-off in 6,037 s, with
+the own scripts and the top's views beside it: 5 h 22 min (19,325 s) in all, over the
+five hours. The clock tree's balancing since b24347b takes about 1,200 s
+less (`top-cts-12c`), which would bring the same run to about 18,100 s (5 h 2 min), still
+just over the five hours.
+`runs/make_signoff_12.txt` has every stage time and
+`runs/cts_profile_12.txt` the clock tree's profile.
 
 `scripts/layout_picture.py` and `scripts/gds_picture.py` draw the layout
 pictures in `runs/`.

@@ -59,7 +59,8 @@ ahead of its lane's clock tap took three stages; each ``rx_clk_N``
 partition at 303 ps (266 ps inside), its receive capture registers at 137
 to 139 ps, so the receive clock muxes took seven or eight stages (308 to
 309 ps for lanes 0, 2, 3, 5, 6 and 7; 331 and 332 ps for lanes 1 and 4,
-whose last stage was worth about 40 ps).
+whose chains ended with an eighth stage, a whole stage past the target:
+seven give 307 and 308 ps, ``top-cts-12e``).
 
 The tree's own report at SS after repair: ``core_clk`` 562 to 706 ps, mean
 609, skew 143 ps (``top-cts-11``: 570 to 682, skew 112); each ``rx_clk_N``
@@ -142,7 +143,7 @@ floorplan and channels; shift hold at SS +19.5 ps; setup at FF.
 - ``rx_clk_N`` through the hierarchy: skew 59.6 to 61.6 ps for lanes 0, 2,
   3, 5, 6 and 7 (107.0 to 111.5 ps in ``budgets-final-10``), within the
   80 ps; 86.8 and 83.6 ps for lanes 1 and 4, whose receive capture
-  registers stood 28 ps past the middle (the 40 ps last stage). The
+  registers stood 28 ps past the middle (an eighth stage of 24 ps). The
   insertion window fails on one scan lockup latch a lane at 391 ps (41
   over) and on lanes 1 and 4 (306 ps at the earliest).
 - ``core_clk``: 548.6 to 825.0 ps, skew 276.4 ps, the crossbar's registers

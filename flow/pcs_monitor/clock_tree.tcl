@@ -229,10 +229,10 @@ proc add_delay_chains {} {
     }
   }
   # A chain that ends more than half a stage past its target gives back its
-  # last stage where that comes nearer: on the twelfth pass's tree a last
-  # stage of about 40 ps took the receive capture registers of lanes 1 and
-  # 4 28 ps past the partitions' middle, and their flat rx_clk skew to 84 and
-  # 87 ps against 60 for the other lanes (budgets-final-12).
+  # last stage where that comes nearer: on the twelfth pass's tree the
+  # chains of lanes 1 and 4's receive capture registers ended with an eighth
+  # stage, 28 ps past the partitions' middle, and their flat rx_clk skew at
+  # 84 and 87 ps against 60 for the other lanes (budgets-final-12).
   set taken {}
   dict for {name chain} $delay_chains {
     if {![dict exists $chain buffer]} continue

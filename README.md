@@ -166,8 +166,8 @@ Open:
   shift-hold misses into the partitions' scan inputs are gone with the
   models' hold checks. The top's sign-off: SIGNOFF FAIL on slack, clocks (the flag registers' port skew) and electrical (slew on the crossbar's word selects), 26 checks pass, DRC, LVS trace, routing and IR drop among them.
   After the run, on the same placement: the clock tree's balancing reads
-  the timer once for each mean (its stage 870 s against 2,079 s with the
-  same result, `top-cts-12c`), and a delay chain that ends more than half
+  the timer once for each mean (its stage 870 s against 2,079 s, with the
+  same balance, taps and repair, `top-cts-12c`), and a delay chain that ends more than half
   a stage past its target gives its last stage back (`top-cts-12e`:
   `core_clk` skew 91 ps at the tree, 3,793 hold buffers against 4,827;
   setup -31.6 ps at its global route, `top-grt-12e`). Neither has been

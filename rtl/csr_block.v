@@ -65,9 +65,19 @@ module csr_block (
     .data_out(register_side_active)
   );
 
-  wire accept;
+  // A register reset may move the request toggle at the same reg_clk edge at
+  // which it ends, so the two synchronizers can show the move up to a cycle
+  // after the end. Requests are taken only once the register side has been
+  // seen out of reset for two more cycles, by which time the last-seen flop
+  // holds any such move.
+  reg  [1:0] register_side_history;
+  wire       accept;
 
-  assign accept = (request_seen != request_last) && ready && register_side_active && !busy;
+  always @(posedge clk) begin
+    register_side_history <= {register_side_history[0], register_side_active};
+  end
+
+  assign accept = (request_seen != request_last) && ready && register_side_active && (register_side_history == 2'b11) && !busy;
 
   always @(posedge clk) begin
     request_last <= request_seen;

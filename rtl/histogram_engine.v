@@ -19,6 +19,11 @@ module histogram_engine (
   reg  [7:0]  clear_address;
   reg  [23:0] slot_count;
   reg  [15:0] stale_bins;
+  reg  [15:0] prior_bins;
+  reg  [3:0]  prior_slot;
+  wire        clear_prior;
+  wire [15:0] clear_mask;
+  wire [3:0]  clear_slot;
   reg  [3:0]  clear_bin;
   wire [63:0] queue_entries;
   reg  [2:0]  queue_head;
@@ -64,12 +69,22 @@ module histogram_engine (
   assign pipeline_empty = !lookup_update && !increment_update;
   assign start_read = port_free && pipeline_empty && read_pending;
   assign start_update = port_free && !start_read && (queue_fill != 4'd0);
-  assign start_clear = port_free && pipeline_empty && !read_pending && (queue_fill == 4'd0) && (stale_bins != 16'd0);
+  assign start_clear = port_free && pipeline_empty && !read_pending && (queue_fill == 4'd0) && ((stale_bins | prior_bins) != 16'd0);
+
+  // The previous slot's clearing writes still due are kept in prior_bins
+  // when the slot advances, and are made first. Each advance after the
+  // first needs a result counted after the advance before it, and results
+  // are at least 54 cycles apart, so three advances span at least 55
+  // cycles, in which the 16 writes of the oldest slot are made; the bench
+  // checks that prior_bins is empty at every advance.
+  assign clear_prior = (prior_bins != 16'd0);
+  assign clear_mask = clear_prior ? prior_bins : stale_bins;
+  assign clear_slot = clear_prior ? prior_slot : slot;
 
   always @(*) begin
     clear_bin = 4'd0;
     for (index = 15; index >= 0; index = index - 1) begin
-      if (stale_bins[index]) begin
+      if (clear_mask[index]) begin
         clear_bin = index[3:0];
       end
     end
@@ -84,10 +99,12 @@ module histogram_engine (
   wire [63:0] counter_next;
 
   // a counter is stale when its slot has advanced and its clearing write has
-  // not been made; an advance at the end of the lookup makes the whole new
-  // slot stale. A bit cleared at that edge belongs to another bin or to a
-  // forwarded update.
-  assign lookup_stale = advance ? (ram_address[7:4] == slot + 4'd1) : ((ram_address[7:4] == slot) && stale_bins[ram_address[3:0]]);
+  // not been made, in the current slot or the previous one; an advance at the
+  // end of the lookup makes the whole new slot stale. A bit cleared at that
+  // edge belongs to another bin or to a forwarded update.
+  assign lookup_stale = ((ram_address[7:4] == slot) && stale_bins[ram_address[3:0]])
+                     || ((ram_address[7:4] == prior_slot) && prior_bins[ram_address[3:0]])
+                     || (advance && (ram_address[7:4] == slot + 4'd1));
   assign select_memory = !forward && !return_stale;
   assign counter_value = (ram_read_data & {64{select_memory}}) | (ram_write_data & {64{forward}});
 
@@ -131,7 +148,7 @@ module histogram_engine (
       end else if (start_update) begin
         ram_address <= queue_entries[8*queue_head +: 8];
       end else if (start_clear) begin
-        ram_address <= {slot, clear_bin};
+        ram_address <= {clear_slot, clear_bin};
       end
       lookup_update <= start_update;
       lookup_read <= start_read;
@@ -217,7 +234,18 @@ module histogram_engine (
     end
   end
 
-  // slots and clearing
+  // slots and clearing: an update's write or a clearing write of a stale
+  // counter makes it current
+  wire [15:0] update_bit;
+  wire [15:0] clear_bit;
+  wire [15:0] stale_written;
+  wire [15:0] prior_written;
+
+  assign update_bit = increment_update ? (16'd1 << return_address[3:0]) : 16'd0;
+  assign clear_bit = start_clear ? (16'd1 << clear_bin) : 16'd0;
+  assign stale_written = stale_bins & ~((return_address[7:4] == slot) ? update_bit : 16'd0) & ~(clear_prior ? 16'd0 : clear_bit);
+  assign prior_written = prior_bins & ~((return_address[7:4] == prior_slot) ? update_bit : 16'd0) & ~(clear_prior ? clear_bit : 16'd0);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
@@ -225,6 +253,8 @@ module histogram_engine (
       slot <= 4'd0;
       slot_count <= 24'd0;
       stale_bins <= 16'd0;
+      prior_bins <= 16'd0;
+      prior_slot <= 4'd0;
       codeword_count <= 32'd0;
     end else begin
       if (clearing) begin
@@ -241,10 +271,11 @@ module histogram_engine (
       end
       if (advance) begin
         stale_bins <= 16'hffff;
-      end else if (increment_update && (return_address[7:4] == slot)) begin
-        stale_bins[return_address[3:0]] <= 1'b0;
-      end else if (start_clear) begin
-        stale_bins[clear_bin] <= 1'b0;
+        prior_bins <= stale_written;
+        prior_slot <= slot;
+      end else begin
+        stale_bins <= stale_written;
+        prior_bins <= prior_written;
       end
       if (result_valid) begin
         codeword_count <= codeword_count + 32'd1;

@@ -70,6 +70,22 @@ module marker_lock (
     found_group <= first_group;
   end
 
+  // The window, the compare and found hold no reset, so for four edges after
+  // a receive reset found can describe words taken in the reset. fresh[3]
+  // rises once found comes from a window of words taken after it.
+  reg  [3:0] fresh;
+  wire       found_fresh;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 4'd0;
+    end else begin
+      fresh <= {fresh[2:0], 1'b1};
+    end
+  end
+
+  assign found_fresh = found && fresh[3];
+
   // position bookkeeping, one window behind the compare
   wire marker_due = codeword_start && count_reached;
   wire [4:0] miss_limit = misses == 4'd0 ? 5'd1 : {1'b0, misses};
@@ -97,7 +113,7 @@ module marker_lock (
     if (spacing == 16'd0) begin
       next_state = SEARCH;
     end else if (state == SEARCH) begin
-      if (found) begin
+      if (found_fresh) begin
         next_state = CANDIDATE;
       end
     end else if (marker_due) begin
@@ -144,7 +160,7 @@ module marker_lock (
       word_count <= 6'd0;
       codeword_count <= 16'd0;
     end else if (state == SEARCH) begin
-      if (found) begin
+      if (found_fresh) begin
         slip <= found_slip;
         slip_select <= 20'd1 << found_slip;
         cw_offset <= found_next_offset;

@@ -23,18 +23,26 @@ module result_sync (
 
   assign accept = src_rst_n & source_running & src_valid;
 
+  // source_settled, which the destination takes as the source's reset, rises
+  // two edges after the reset ends
+  reg source_settled;
+
   always @(posedge src_clk) begin
     if (!src_rst_n) begin
       source_running <= 1'b0;
+      source_settled <= 1'b0;
     end else begin
       source_running <= 1'b1;
+      source_settled <= source_running;
     end
   end
 
-  // The toggle is cleared one cycle into a source reset, so the destination
-  // sees the reset through its synchronizer before the toggle moves.
+  // The toggle is cleared at the second consecutive edge of a source reset,
+  // two edges or more before source_settled rises, so the destination sees
+  // the toggle move while it still sees the reset. A reset of one edge,
+  // which the destination may not see, never moves the toggle.
   always @(posedge src_clk) begin
-    if (!source_running) begin
+    if (!src_rst_n && !source_running) begin
       source_toggle <= 1'b0;
     end else if (accept) begin
       source_toggle <= ~source_toggle;
@@ -69,7 +77,7 @@ module result_sync (
   sync_bit u_source_sync (
     .clk(dst_clk),
     .rst_n(dst_rst_n),
-    .data_in(src_rst_n),
+    .data_in(source_settled),
     .data_out(source_running_synced)
   );
 

@@ -22,18 +22,16 @@ module settings_sync (
     .data_out(request_synced)
   );
 
-  // last-seen flop, inverted while in reset
+  // The last-seen flop follows the toggle in reset too, so the acknowledge
+  // shows no load pending and the register side keeps its held copy equal
+  // to the registers while this side is in reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen <= ~request_synced;
-    end else begin
-      request_seen <= request_synced;
-    end
+    request_seen <= request_synced;
   end
 
-  // A toggle that reaches the synchronizer output in the last reset cycle is
-  // copied into the inverted last-seen flop and would not be seen, so the
-  // first cycle after a reset always loads.
+  // The first cycle after a reset loads the held copy. A toggle that moved
+  // in the last cycles of the reset loads it again when it arrives, three
+  // edges after the reset at most.
   always @(posedge clk) begin
     if (!rst_n) begin
       reload <= 1'b1;

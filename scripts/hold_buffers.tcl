@@ -1,9 +1,15 @@
 set area_limit 0.08
 
-# repair_timing -hold names its buffers hold<N> (hold3279), and the pattern
-# also takes one under a module's scope. Only a buffer or delay cell, one
-# signal input and one output, counts.
-set hold_name {(^|/)hold[0-9]+$}
+# Every cell that hold repair or the routed stage's mend adds counts:
+# repair_timing -hold names its buffers hold<N> (hold3279), and the mend
+# (flow/pcs_monitor/eco.tcl) names its delay cells hold_mend_<N>. The
+# patterns also take one under a module's scope. Only a buffer or delay
+# cell, one signal input and one output, counts.
+set hold_name {(^|/)hold(_mend_)?[0-9]+$}
+# The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone. One
+# that no hold name covers, off the clock tree, is a hold cell that this
+# count would miss, and fails the check.
+set delay_master {^HB[0-9]xp67_ASAP7_75t_}
 
 # The tree builder's leaf clusters hold a few tens of sinks. A net with more
 # clock pins than this has no tree above it, so hold repair has not run.
@@ -72,7 +78,9 @@ foreach path $databases {
   set area 0.0
   set hold_area 0.0
   set holds 0
+  set mends 0
   set cells 0
+  set unnamed {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![logic_cell $master]} continue
@@ -81,9 +89,25 @@ foreach path $databases {
     set area [expr {$area + $cell_area}]
     if {[regexp $hold_name [$inst getName]] && [buffer $inst]} {
       incr holds
+      if {[string match *hold_mend_* [$inst getName]]} {
+        incr mends
+      }
       set hold_area [expr {$hold_area + $cell_area}]
+    } elseif {[regexp $delay_master [$master getName]]} {
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        lappend unnamed [$inst getName]
+      }
     }
   }
+  verdict [expr {[llength $unnamed] == 0}] [format "%s: %d delay cells off the clock tree under no hold name%s" \
+    $level [llength $unnamed] [expr {[llength $unnamed] ? " ([join [lrange $unnamed 0 4] {, }])" : ""}]]
 
   # clock tree
   set fullest 0
@@ -102,8 +126,8 @@ foreach path $databases {
   }
 
   set share [expr {$area > 0 ? $hold_area / $area : 0}]
-  set figure [format "%s hold buffers %.2f%% of cell area (%d cells, %.1f of %.1f um2), under %.0f%%" \
-    $level [expr {100 * $share}] $holds $hold_area $area [expr {100 * $area_limit}]]
+  set figure [format "%s hold buffers %.2f%% of cell area (%d cells, %d of them the mend's, %.1f of %.1f um2), under %.0f%%" \
+    $level [expr {100 * $share}] $holds $mends $hold_area $area [expr {100 * $area_limit}]]
   set figures [format "%7d %9d %10.1f %10.1f %6.2f%%" $holds $cells $hold_area $area [expr {100 * $share}]]
   if {$area == 0} {
     verdict 0 "$level: the database holds no standard cell"
@@ -121,7 +145,7 @@ foreach path $databases {
 
 if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
   set report [open $::env(REPORT) w]
-  puts $report "Hold buffers of each level: the buffers and delay cells that hold repair added (hold<N>), against"
+  puts $report "Hold buffers of each level: the buffers and delay cells that hold repair (hold<N>) and the routed mend (hold_mend_<N>) added, against"
   puts $report [format "every logic cell's area in the level's own database, under %.0f%%. Taps, fill, decap, macros and" \
     [expr {100 * $area_limit}]]
   puts $report "hardened partitions are not counted.\n"

@@ -145,6 +145,11 @@ if {[info exists hold_cells]} {
 }
 set hold_mend_cell HB4xp67_ASAP7_75t_R
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# The hold repair's buffers come after the slew repair above. On
+# top-signoff-12 one of them (hold26744) drove a crossbar word select's
+# input at 0.404 ns of slew at SS against 0.32 ns, the worst of the eight
+# pins over the limit, so the slew repair runs again on what it added.
+repair_design {*}$eco_repair_design_arguments
 
 # What the hold repair leaves (RSZ-0064) gets a delay cell before the
 # endpoint, where setup has room for it. On top-route-8 the repair left the

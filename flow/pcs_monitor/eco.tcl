@@ -131,6 +131,93 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# flag registers' clock
+# Sign-off holds the registers that drive one output bus within 5% of the
+# period (47.05 ps) of their mean clock arrival. On top-signoff-12 the
+# register of fec_degraded[1] stood 56.5 ps before the mean of the eight at
+# SS, the only one over. A register more than 25 ps before its bus's mean
+# takes a clock buffer of its own on its clock pin, for at most two rounds;
+# the repairs below then see its paths.
+proc bus_registers {bus} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[string first "${bus}\[" [$bterm getName]] != 0} continue
+    set net [$bterm getNet]
+    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        lappend found "[$inst getName]/CLK"
+        break
+      }
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} break
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return $found
+}
+
+proc clock_arrival_ss {name clock} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  expr {[dict get $arrivals $clock ss] * 1e12}
+}
+
+proc balance_bus_registers {bus clock early} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set pins [bus_registers $bus]
+  if {[llength $pins] < 2} {
+    utl::warn FLW 97 "$bus: [llength $pins] registers found behind its ports, none balanced"
+    return
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin $pins {
+      dict set arrivals $pin [clock_arrival_ss $pin $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $pins]}]
+    set lows {}
+    dict for {pin arrival} $arrivals {
+      if {$arrival < $mean - $early} {
+        lappend lows $pin
+      }
+    }
+    utl::info FLW 98 [format "%s, round %d: %d registers, clock %.1f to %.1f ps at SS, mean %.1f; %d more than %.0f ps early" \
+      $bus $round [llength $pins] [tcl::mathfunc::min {*}[dict values $arrivals]] \
+      [tcl::mathfunc::max {*}[dict values $arrivals]] $mean [llength $lows] $early]
+    if {![llength $lows]} break
+    foreach pin $lows {
+      set name [string map {\\ {} / _ [ _ ] _ $ _} [file dirname $pin]]
+      set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $pin] \
+        -buffer_name ${name}_clock_delay_$round -net_name ${name}_clock_delay_net_$round]
+      set inst [$block findInst ${name}_clock_delay_$round]
+      if {$inst ne "NULL"} {
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+      }
+    }
+  }
+}
+
+if {[catch {balance_bus_registers fec_degraded core_clk 25} message]} {
+  utl::warn FLW 99 "the flag registers' clock was not balanced: $message"
+}
+
 repair_design {*}$eco_repair_design_arguments
 # Setup as well: the routed and extracted top-route-8 read -95.0 ps on the
 # crossbar's stage registers, +3.0 ps at global route, and its slew

@@ -100,7 +100,13 @@ reason = "each raw reset enters only its own two-flop reset_sync, as the specifi
 scheme = "reset"
 from = ["u_rx_reset_sync.stage2"]
 modes = ["func"]
-reason = "the synchronized receive reset crosses into core_clk through the elastic buffer's and the result handshake's own synchronizers (the specification, sections Resets and Elastic buffer)"
+reason = "the synchronized receive reset crosses into core_clk through the elastic buffer's own synchronizers (the specification, sections Resets and Elastic buffer)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_result_sync.source_settled"]
+modes = ["func"]
+reason = "the result crossing's sender takes the receive reset into source_settled, which crosses to core_clk through a two-flop synchronizer in place of the reset (the specification, section Resets)"
 
 # settings load
 [[crossing]]

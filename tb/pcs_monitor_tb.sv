@@ -137,6 +137,9 @@ module pcs_monitor_tb;
   int errors = 0;
   string test_name = "workload";
 
+  // the part in progress, whose streams are seeded as in the run of that part's own name
+  string part_name = "workload";
+
   function automatic bit first_few(ref int count);
     count++;
     return count <= 4;
@@ -568,6 +571,7 @@ module pcs_monitor_tb;
   longint result_edge [LANES][MAX_RESULTS];
   int result_solver_edges [LANES][MAX_RESULTS];
   bit result_marker [LANES][MAX_RESULTS];
+  realtime result_toggle_time [LANES][MAX_RESULTS];
   realtime core_epoch = 0;
 
   // degraded-SER monitor, as the model runs it
@@ -666,6 +670,7 @@ module pcs_monitor_tb;
     result_time[lane][results[lane]] = time_end;
     result_length[lane][results[lane]] = cw_length[lane][slot];
     result_maybe[lane][results[lane]] = 0;
+    result_toggle_time[lane][results[lane]] = time_end + (2 + result_solver_edges[lane][results[lane]]) * period;
     results[lane]++;
   endfunction
 
@@ -704,6 +709,31 @@ module pcs_monitor_tb;
   longint offered [LANES];
   bit measuring_rate = 0;
 
+  // Words that a lane's port takes in its receive reset: random, and at stale_edge (and the edge after it, for a
+  // pattern that spans two words) the marker pattern. The edges are those at which the top's capture register
+  // takes the word.
+  int stale_lane = -1;
+  longint stale_from;
+  longint stale_to;
+  longint stale_edge;
+  logic [199:0] stale_block;
+
+  function automatic logic [99:0] random_word();
+    logic [127:0] bits;
+    /* verilator unroll_disable */
+    for (int part = 0; part < 4; part++)
+      bits[32 * part +: 32] = random_next(LANES);
+    return bits[99:0];
+  endfunction
+
+  function automatic logic [99:0] stale_word(longint capture_edge);
+    if (capture_edge == stale_edge)
+      return stale_block[99:0];
+    if (capture_edge == stale_edge + 1)
+      return stale_block[199:100];
+    return random_word();
+  endfunction
+
   // one process serves every sender, so that the encoder is not repeated for each lane
   logic [7:0] rx_clk_before = 0;
   logic [99:0] next_word [LANES];
@@ -730,6 +760,8 @@ module pcs_monitor_tb;
         offered[lane]++;
       words_presented[lane] = word + 1;
       next_word[lane] = build_word(lane, word + 1);
+      if (lane == stale_lane && rx_edges[lane] + 1 >= stale_from && rx_edges[lane] + 1 <= stale_to)
+        next_word[lane] = stale_word(rx_edges[lane] + 1);
       if (lane == trace_lane)
         $display("%0.3f rx %0d: word %0d %025h", $realtime, lane, word + 1, next_word[lane]);
     end
@@ -822,10 +854,11 @@ module pcs_monitor_tb;
                                     fill, position, lane, EB_FILL, TX_PATH_REGISTERS));
   endfunction
 
-  task automatic start_traffic(int spacing);
+  task automatic start_traffic(int spacing, longint seed = 0);
+    random_state[LANES] = 64'hD1B54A32D192ED03 ^ 64'(part_name.len()) ^ (seed << 20);
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++) begin
-      random_state[lane] = 64'h9E3779B97F4A7C15 ^ (64'(lane + 1) * 64'hBF58476D1CE4E5B9) ^ 64'(test_name.len());
+      random_state[lane] = 64'h9E3779B97F4A7C15 ^ (64'(lane + 1) * 64'hBF58476D1CE4E5B9) ^ 64'(part_name.len()) ^ (seed << 20);
       void'(random_next(lane));
       marker_spacing_sent[lane] = spacing;
       old_spacing_sent[lane] = spacing;
@@ -1539,25 +1572,45 @@ module pcs_monitor_tb;
   // clock would before the link trains. The register and core bring-up then simulates faster.
   bit rx_clocks_held = 1;
 
-  task automatic reset_all(int spacing);
+  // A run of several parts starts each part from every reset at once. The checks of the part before stop first,
+  // and stopped receive clocks run again so that the receive resets act.
+  task automatic reset_all(int spacing, longint seed = 0);
+    tx_checking = 0;
+    ser_checked = '{default: 0};
+    timing_checked = '{default: 0};
     core_rst_n = 0;
     rx_rst_n = 0;
     reg_rst_n = 0;
+    if (rx_running != 8'hFF) begin
+      rx_restart_ps = rx_phase_ps;
+      rx_running = 8'hFF;
+    end
+    stale_lane = -1;
     /* verilator unroll_disable */
     for (int lane = 0; lane < LANES; lane++) begin
       tx_source[lane] = lane;
       tx_old_source[lane] = lane;
       tx_last_source[lane] = -1;
       tx_codeword[lane] = -1;
+      map_window_to[lane] = 0;
       disrupt_until[lane] = 0;
       source_disrupt_until[lane] = 0;
+      settings_reloading[lane] = 0;
       spacing_programmed[lane] = spacing;
       misses_programmed[lane] = 3;
+      result_low_pointer[lane] = 0;
+      result_high_pointer[lane] = 0;
+
+      // a new stream can take its aligned words at another bit of the window, which moves the first word after a
+      // lock by an edge
+      lock_edges[lane] = -1;
     end
-    start_traffic(spacing);
+    start_traffic(spacing, seed);
     reg_cycles(6);
     if (rx_clocks_held)
       rx_running = 0;
+    tx_synced = '{default: 0};
+    tx_checking = 1;
   endtask
 
   // the core side is still in reset, so a request in the first register cycle is refused
@@ -2599,7 +2652,17 @@ module pcs_monitor_tb;
     // Transmit lane 3 switches between lanes 3 and 4 at a delay after a marker codeword that grows by one cycle
     // each time, so that the first word of the new source meets the old source's parity words in some of the
     // switches. Only the restart word drops the pending parity change, so a restart flag one word late XORs
-    // it into the new source's first word.
+    // it into the new source's first word. Only lanes 3 and 4 take part, so the other receive clocks stop, and
+    // their elastic buffers flag underflow.
+    expect_register(EB_FLAGS, 0);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != 3 && lane != 4) begin
+        source_disrupt_until[lane] = 1.0e9;
+        stop_measuring(lane);
+        ser_checked[lane] = 0;
+        rx_running[lane] = 0;
+      end
     /* verilator unroll_disable */
     for (int delay = 18; delay < 50; delay++) begin
       wait_marker_sent(3);
@@ -2609,7 +2672,7 @@ module pcs_monitor_tb;
     wait_markers(8'h08, 2, 1000);
     if (!tx_synced[3] || tx_synced_source[3] != 3)
       fail("tx lane 3 is not carrying patched markers of lane 3 after the switches");
-    expect_register(EB_FLAGS, 0);
+    expect_register(EB_FLAGS, 'hE7 << 8);
   endtask
 
   task automatic wait_marker_sent(int lane);
@@ -2875,11 +2938,10 @@ module pcs_monitor_tb;
       expect_count(other);
   endtask
 
-  // A write made while a lane's receive side is in reset is held pending, so the load in the first cycle after the
-  // reset still carries the old held copy. The new setting follows through the handshake, which needs at least a
-  // reg_clk period and three rx_clk edges (the specification, section Settings load). Lane 3 is first held in
-  // search by a spacing of 0 and then given spacing 2 during a receive reset. It must pass over a marker that it
-  // sees within ten words of the reset's end, take the next one as its candidate and lock at the one after.
+  // A write made while a lane's receive side is in reset reaches the held copy during the reset, so the load in the
+  // first cycle after the reset already carries it (the specification, section Settings load). Lane 3 is first
+  // held in search by a spacing of 0 and then given spacing 2 during a receive reset. It must take the marker that
+  // it sees a few words after the reset's end as its candidate and lock at the next one.
   localparam int PENDING_MARKER_WORDS = 4;
 
   task automatic check_pending_load();
@@ -2905,7 +2967,7 @@ module pcs_monitor_tb;
       marker = next_marker_after(lane, (stream_start[lane] + 100 * words_presented[lane]) / 5440);
     end while (start_word_of(lane, marker) - words_presented[lane] != PENDING_MARKER_WORDS);
     rx_rst_n[lane] = 1;
-    measure_from[lane] = next_marker_after(lane, next_marker_after(lane, marker));
+    measure_from[lane] = next_marker_after(lane, marker);
     measuring[lane] = 1;
     lock_pending[lane] = measure_from[lane];
     lock_uncertain_until[lane] = 1.0e9;
@@ -3168,6 +3230,662 @@ module pcs_monitor_tb;
     expect_register(lane_register(LOCK_MISSES, lane), 1);
   endtask
 
+  // Histogram slots, cycle by cycle. A result reaches the histogram engines in the cycle after the top's result
+  // register takes cw_valid, which the partition registers at the third core_clk edge after its toggle edge (the
+  // specification, section Result crossing). A HIST_SLOT_LENGTH write is compared from the fourth core_clk edge
+  // after the reg_clk edge at which the register port takes the request.
+  int      slot_writes = 0;
+  longint  slot_write_cycle [16];
+  int      slot_write_length [16];
+  longint  slot_counts [LANES][16][16];
+  int      model_slot [LANES];
+
+  function automatic longint core_edge_after(realtime moment);
+    return longint'($floor(moment / period)) + 1;
+  endfunction
+
+  function automatic realtime reg_edge_after(realtime moment);
+    return REG_FIRST_EDGE + REG_PERIOD * ($floor((moment - REG_FIRST_EDGE) / REG_PERIOD) + 1);
+  endfunction
+
+  function automatic longint arrival_cycle(int lane, int index);
+    return core_edge_after(result_toggle_time[lane][index]) + 3;
+  endfunction
+
+  function automatic longint length_cycle(realtime request);
+    return core_edge_after(reg_edge_after(request)) + 3;
+  endfunction
+
+  task automatic write_slot_length(int length);
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    csr_access(1, HIST_SLOT_LENGTH, length, data, refused, request_time, ack_time);
+    if (refused)
+      fail($sformatf("HIST_SLOT_LENGTH write of %0d refused", length));
+    slot_write_cycle[slot_writes] = length_cycle(request_time);
+    slot_write_length[slot_writes] = length;
+    slot_writes++;
+  endtask
+
+  // the engine's slot, count and counters after every result whose toggle moved before the receive clocks stopped
+  function automatic void run_slot_model(int lane, realtime stopped);
+    int slot;
+    int length;
+    int write;
+    int index;
+    int last;
+    longint count;
+    longint cycle;
+    longint next;
+    slot = 0;
+    length = 0;
+    write = 0;
+    index = 0;
+    count = 0;
+    cycle = -1;
+    last = 0;
+    while (last < results[lane] && result_toggle_time[lane][last] < stopped)
+      last++;
+    /* verilator unroll_disable */
+    for (int other = 0; other < 16; other++)
+      for (int bin = 0; bin < 16; bin++)
+        slot_counts[lane][other][bin] = 0;
+
+    // the state changes only where a length is first compared, where a result arrives and in the cycle after it
+    forever begin
+      next = -1;
+      if (write < slot_writes)
+        next = slot_write_cycle[write];
+      if (index < last && (next < 0 || arrival_cycle(lane, index) < next))
+        next = arrival_cycle(lane, index);
+      if (index > 0 && arrival_cycle(lane, index - 1) + 1 > cycle && (next < 0 || arrival_cycle(lane, index - 1) + 1 < next))
+        next = arrival_cycle(lane, index - 1) + 1;
+      if (next < 0)
+        break;
+      cycle = next;
+      while (write < slot_writes && slot_write_cycle[write] <= cycle) begin
+        length = slot_write_length[write];
+        write++;
+      end
+      if (length != 0 && count >= length) begin
+        slot = (slot + 1) % 16;
+        count = 0;
+        /* verilator unroll_disable */
+        for (int bin = 0; bin < 16; bin++)
+          slot_counts[lane][slot][bin] = 0;
+      end
+      if (index < last && arrival_cycle(lane, index) == cycle) begin
+        count++;
+        if (result_length[lane][index] != 0)
+          slot_counts[lane][slot][result_length[lane][index] > CORRECTABLE ? 0 : result_length[lane][index]]++;
+        index++;
+      end
+    end
+    model_slot[lane] = slot;
+  endfunction
+
+  // A slot that advances again while its own clearing writes are still due. With a length of 1 every slot is
+  // used once, each result in bin 15, and the slot is then held. A length of 1 written 4 to 8 cycles before a
+  // lane's next result advances that lane's slot at once and again in the cycle after the result, and no counter
+  // of the skipped slot may keep its bin 15 count. The counters are compared with the model through the
+  // registers. The limit of two slots with clearing writes due is internal to the engine and is not seen here.
+  localparam int FILL_RESULTS = 20;
+
+  task automatic run_hist_slot_clear();
+    int data;
+    int slot;
+    int race_lane;
+    int race_gap;
+    int mismatches;
+    longint landing;
+    realtime taken;
+    realtime stopped;
+    realtime request_time;
+    realtime ack_time;
+    bit ready;
+    error_plan = 3;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256; index++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        script_errors[lane][index] = index < FILL_RESULTS ? CORRECTABLE : 1 + (index + 3 * lane) % 14;
+        script_uncorrectable[lane][index] = index >= FILL_RESULTS && index % 16 == 11;
+      end
+    bring_up(2);
+    slot_writes = 0;
+    write_slot_length(1);
+    start_lanes();
+
+    // every slot of every lane has been used once, and the slot is then held
+    do begin
+      core_cycles(50);
+      ready = 1;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES; lane++)
+        if (results[lane] < 17)
+          ready = 0;
+    end while (!ready);
+    write_slot_length(0);
+    core_cycles(120);
+
+    // The write must be compared 4 to 8 cycles before some lane's result arrives in a bin other than 15, with the
+    // agent raising the request 2 ns after the next reg_clk edge.
+    race_lane = -1;
+    race_gap = 0;
+    landing = 0;
+    while (race_lane < 0) begin
+      @(posedge reg_clk);
+      #0.5;
+      taken = reg_edge_after($realtime + REG_PERIOD + 1.5);
+      landing = length_cycle($realtime + REG_PERIOD + 1.5);
+      if (taken / period - $floor(taken / period) < 0.01 || taken / period - $floor(taken / period) > 0.99)
+        continue;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < LANES && race_lane < 0; lane++)
+        for (int index = results[lane] > 3 ? results[lane] - 3 : 0; index < results[lane]; index++)
+          if (result_length[lane][index] != 0 && result_length[lane][index] != CORRECTABLE
+              && arrival_cycle(lane, index) - landing >= 4 && arrival_cycle(lane, index) - landing <= 8) begin
+            race_lane = lane;
+            race_gap = arrival_cycle(lane, index) - landing;
+          end
+    end
+    write_slot_length(1);
+    if (slot_write_cycle[slot_writes - 1] != landing)
+      fail($sformatf("HIST_SLOT_LENGTH 1 is compared from cycle %0d, planned from %0d", slot_write_cycle[slot_writes - 1], landing));
+    write_slot_length(0);
+    $display("HIST_SLOT_LENGTH 1 compared from core_clk cycle %0d, %0d cycles before a result of lane %0d, and 0 from cycle %0d",
+             slot_write_cycle[slot_writes - 2], race_gap, race_lane, slot_write_cycle[slot_writes - 1]);
+
+    // the receive clocks stop, so that no result arrives during the reads
+    core_cycles(40);
+    @(posedge core_clk);
+    #0.3;
+    stopped = $realtime;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_disrupt_until[lane] = 1.0e9;
+      stop_measuring(lane);
+    end
+    rx_running = 0;
+    core_cycles(30);
+
+    read_register(HIST_SLOT, data, request_time, ack_time);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      run_slot_model(lane, stopped);
+      if (data[4 * lane +: 4] != model_slot[lane])
+        fail($sformatf("HIST_SLOT of lane %0d is %0d, the model gives %0d", lane, data[4 * lane +: 4], model_slot[lane]));
+    end
+
+    // the last three slots: every counter of the racing lane, and bin 15 and the counted bins of the others
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      mismatches = 0;
+      /* verilator unroll_disable */
+      for (int back = 2; back >= 0; back--) begin
+        slot = (model_slot[lane] + 16 - back) % 16;
+        /* verilator unroll_disable */
+        for (int bin = 0; bin < 16; bin++) begin
+          if (lane != race_lane && bin != CORRECTABLE && slot_counts[lane][slot][bin] == 0)
+            continue;
+          read_register(hist_address(lane, slot, bin), data, request_time, ack_time);
+          if (data != slot_counts[lane][slot][bin]) begin
+            mismatches++;
+            if (mismatches <= 3)
+              fail($sformatf("lane %0d slot %0d bin %0d reads %0d, expected %0d from the results counted since the slot was cleared (current slot %0d)",
+                             lane, slot, bin, data, slot_counts[lane][slot][bin], model_slot[lane]));
+          end
+        end
+      end
+      if (mismatches > 3)
+        fail($sformatf("lane %0d: %0d counters of its last three slots differ", lane, mismatches));
+    end
+    expect_register(HIST_HIGH, 0);
+  endtask
+
+  // the first marker codeword that starts in the given word or later
+  function automatic longint first_marker_from(int lane, longint word);
+    longint number;
+    number = (stream_start[lane] + 100 * word) / 5440;
+    while (!is_marker(lane, number) || start_word_of(lane, number) < word)
+      number++;
+    return number;
+  endfunction
+
+  // A receive reset whose port input is low at eight rx_clk edges. The synchronized reset is then low at the third
+  // to the tenth edge after the one before the assertion, and the lane's port register takes the first word after
+  // the reset at the eleventh, which the top's capture register took at the tenth. The pattern is placed in the
+  // word that the port register takes at the last low edge less before_last, at bit offset, and the other words
+  // taken in the reset are random. With first_word set, the stream's next marker codeword starts in the first word
+  // taken after the reset, else 10 to 80 words later, well before a candidate at the stale pattern is checked.
+  task automatic stale_marker_reset(int lane, int before_last, int offset, bit first_word);
+    longint assert_edge;
+    longint fresh_word;
+    longint marker;
+    longint gap;
+    longint stale_bit;
+    int placed;
+    do begin
+      @(posedge rx_clk[lane]);
+      #0.3;
+      fresh_word = words_presented[lane] + 9;
+      marker = first_marker_from(lane, fresh_word);
+      gap = start_word_of(lane, marker) - fresh_word;
+    end while (first_word ? gap != 0 : (gap < 10 || gap > 80));
+    assert_edge = rx_edges[lane];
+    rx_rst_n[lane] = 0;
+    stop_measuring(lane);
+    source_disrupt_until[lane] = 1.0e9;
+
+    if (before_last >= 0) begin
+      placed = offset;
+
+      // a pattern exactly a whole number of codewords before a marker would line up with the stream
+      stale_bit = stream_start[lane] + 100 * (words_presented[lane] + 8 - before_last) + placed;
+      if (stale_bit % 5440 == 0)
+        placed = placed == 0 ? 1 : placed - 1;
+      stale_block = {random_word(), random_word()};
+      stale_block[placed +: 60] = MARKER_PATTERN;
+      stale_edge = assert_edge + 9 - before_last;
+    end else
+      stale_edge = -10;
+    stale_from = assert_edge + 2;
+    stale_to = assert_edge + 9;
+    stale_lane = lane;
+
+    repeat (8) @(posedge rx_clk[lane]);
+    #0.3;
+    rx_rst_n[lane] = 1;
+    measure_from[lane] = next_marker_after(lane, marker);
+    measuring[lane] = 1;
+    lock_pending[lane] = measure_from[lane];
+    lock_uncertain_until[lane] = 1.0e9;
+    source_disrupt_until[lane] = $realtime + cycles(60);
+    @(posedge rx_clk[lane]);
+    stale_lane = -1;
+    $display("lane %0d: receive reset with %s, the stream's next marker codeword %0d starts %0d words after the reset",
+             lane, before_last < 0 ? "no pattern" : $sformatf("the pattern at bit %0d of the word taken %0d edges before the last in the reset", placed, before_last),
+             marker, gap);
+  endtask
+
+  // Lane 2 of running traffic at spacing 2, six receive resets with words of the marker pattern taken in them.
+  // The other receive clocks stop meanwhile. Their lanes keep their lock and carry data again once the clocks run.
+  task automatic check_stale_markers();
+    int lane = 2;
+    int before_last [0:5] = '{3, 2, 1, 0, 1, -1};
+    int offsets [0:5] = '{0, 57, 99, 23, 71, 0};
+    bit first_word [0:5] = '{0, 0, 0, 0, 1, 1};
+    int failures;
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++)
+      if (other != lane) begin
+        source_disrupt_until[other] = 1.0e9;
+        stop_measuring(other);
+        ser_checked[other] = 0;
+        rx_running[other] = 0;
+      end
+    /* verilator unroll_disable */
+    for (int round = 0; round < 6; round++) begin
+      core_cycles(60);
+      failures = tx_failures[lane];
+      stale_marker_reset(lane, before_last[round], offsets[round], first_word[round]);
+      wait_synchronized(8'h1 << lane, 1500);
+      if (tx_failures[lane] != failures)
+        fail($sformatf("lane %0d did not lock at its first marker after the receive reset of round %0d", lane, round));
+    end
+    core_cycles(100);
+    expect_count(lane);
+
+    // the watchdog has marked the stopped lanes unlocked until their next result
+    @(posedge core_clk);
+    rx_restart_ps = rx_phase_ps;
+    rx_running = 8'hFF;
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++)
+      if (other != lane)
+        lock_uncertain_until[other] = $realtime + cycles(55 + RESULT_MAX_CYCLES + 20);
+    core_cycles(200);
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++)
+      if (other != lane) begin
+        source_disrupt_until[other] = 0;
+        if (!tx_synced[other])
+          fail($sformatf("tx lane %0d did not resume within 200 cycles of its receive clock", other));
+      end
+    wait_markers(8'hFF, 1, 1000);
+  endtask
+
+  task automatic run_rx_reset_marker();
+    error_plan = 1;
+    bring_up(2);
+    start_lanes();
+    check_stale_markers();
+  endtask
+
+  // Release one lane's receive reset while its first marker codeword that the lane can take starts at most 20
+  // words on. The release is sampled at the next rx_clk edge, the lane leaves reset two edges later, and its port
+  // register then takes the word that the capture register takes at the edge after the release.
+  function automatic bit release_near_marker(int lane);
+    longint fresh_word;
+    longint marker;
+    fresh_word = words_presented[lane] + 1;
+    marker = first_marker_from(lane, fresh_word);
+    if (start_word_of(lane, marker) - fresh_word > 20)
+      return 0;
+    rx_rst_n[lane] = 1;
+    measuring[lane] = 1;
+    measure_from[lane] = next_marker_after(lane, marker);
+    lock_pending[lane] = measure_from[lane];
+    lock_uncertain_until[lane] = 1.0e9;
+    source_disrupt_until[lane] = 0;
+    return 1;
+  endfunction
+
+  // From power-up, so that every held copy of the marker settings starts in the simulator's initial state. The
+  // register and core sides leave reset, spacing 1 is written while the receive sides are still in reset, and each
+  // stream has a marker in every codeword. A lane released a few words before a marker must take it as its
+  // candidate (the specification, section Settings load). Lane 5 then gets new settings in two receive resets.
+  task automatic run_settings_power_up();
+    int lane = 5;
+    longint marker;
+    longint syncs;
+    bit [7:0] waiting;
+    rx_clocks_held = 0;
+    error_plan = 1;
+    reset_all(1);
+    release_register_side();
+    release_core_side();
+    waiting = 8'hFF;
+    while (waiting != 0) begin
+      @(posedge core_clk);
+      #0.3;
+      /* verilator unroll_disable */
+      for (int other = 0; other < LANES; other++)
+        if (waiting[other] && release_near_marker(other))
+          waiting[other] = 0;
+    end
+    wait_synchronized(8'hFF, 1000);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+
+    // a spacing of 0 written in a receive reset holds the lane in search from the reset's end
+    assert_receive_reset(lane);
+    write_register(lane_register(MARKER_SPACING, lane), 0);
+    spacing_programmed[lane] = 0;
+    core_cycles(10);
+    @(posedge rx_clk[lane]);
+    #0.3;
+    rx_rst_n[lane] = 1;
+    syncs = tx_syncs[lane];
+    core_cycles(200);
+    if (tx_syncs[lane] != syncs)
+      fail($sformatf("tx lane %0d carried data with a spacing of 0 written in its receive reset", lane));
+    check_status(8'hFF, 8'hFF & ~(8'h1 << lane), 8'hFF & ~(8'h1 << lane), 8'hFF & ~(8'h1 << lane));
+
+    // spacing 1 and four misses written in the next reset: the marker seen two to six words after the reset's end
+    // is the candidate
+    assert_receive_reset(lane);
+    write_register(lane_register(MARKER_SPACING, lane), 1);
+    write_register(lane_register(LOCK_MISSES, lane), 4);
+    spacing_programmed[lane] = 1;
+    misses_programmed[lane] = 4;
+    core_cycles(10);
+    do begin
+      @(posedge rx_clk[lane]);
+      #0.3;
+      marker = first_marker_from(lane, words_presented[lane] + 1);
+    end while (start_word_of(lane, marker) - words_presented[lane] < 2 || start_word_of(lane, marker) - words_presented[lane] > 6);
+    rx_rst_n[lane] = 1;
+    measure_from[lane] = next_marker_after(lane, marker);
+    measuring[lane] = 1;
+    lock_pending[lane] = measure_from[lane];
+    lock_uncertain_until[lane] = 1.0e9;
+    source_disrupt_until[lane] = 0;
+    wait_synchronized(8'hFF, 1000);
+    core_cycles(100);
+    check_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+    expect_register(lane_register(LOCK_MISSES, lane), 4);
+    expect_count(lane);
+  endtask
+
+  // Reads in and just after a short register reset are timed against the same read outside any reset, at the same
+  // core_clk phase. The port takes a request at the first reg_clk edge that finds csr_req high with the port out of
+  // reset, which is the third edge after the first one that samples reg_rst_n high (the specification, section
+  // Resets), and no answer can come sooner after that edge than it does outside a reset.
+  localparam int PORT_RELEASE_EDGES = 3;
+  int reference_edges [4];
+
+  // the request toggle as the port's accesses move it: a register reset returns it to 0
+  bit request_toggle_model;
+
+  function automatic int core_quarter(realtime moment);
+    return int'($floor(4.0 * (moment / period - $floor(moment / period))));
+  endfunction
+
+  function automatic bit near_core_edge(realtime moment);
+    return moment / period - $floor(moment / period) < 0.01 || moment / period - $floor(moment / period) > 0.99;
+  endfunction
+
+  function automatic realtime taking_edge(realtime request_time, realtime port_free);
+    realtime taken;
+    taken = reg_edge_after(request_time);
+    return taken < port_free ? port_free : taken;
+  endfunction
+
+  // reg_clk edges from the one that takes the request to the one that raises csr_ack, which the agent sees 1 ns on
+  function automatic int answer_edges(realtime request_time, realtime ack_time, realtime port_free);
+    return $rtoi((ack_time - 1.0 - taking_edge(request_time, port_free)) / REG_PERIOD + 0.5);
+  endfunction
+
+  function automatic void check_answer(int address, string when, int data, bit refused, int expected,
+                                       realtime request_time, realtime ack_time, realtime port_free);
+    realtime taken;
+    int edges;
+    if (!refused)
+      request_toggle_model = !request_toggle_model;
+    if (refused || data != expected)
+      fail($sformatf("a read of %03h %s gave %08h, refused %b, expected %08h", address, when, data, refused, expected));
+    taken = taking_edge(request_time, port_free);
+    edges = answer_edges(request_time, ack_time, port_free);
+    if (edges < reference_edges[core_quarter(taken)])
+      fail($sformatf("a read of %03h %s was answered %0d reg_clk edges after the port could take it, %0d outside a reset at that core_clk phase",
+                     address, when, edges, reference_edges[core_quarter(taken)]));
+  endfunction
+
+  task automatic timed_read(int address, int expected, realtime port_free, string when);
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    csr_access(0, address, 0, data, refused, request_time, ack_time);
+    check_answer(address, when, data, refused, expected, request_time, ack_time, port_free);
+  endtask
+
+  // one read taken at an edge in each quarter of the core_clk period
+  task automatic measure_reference_reads();
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    /* verilator unroll_disable */
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      do begin
+        @(posedge reg_clk);
+      end while (core_quarter($realtime + REG_PERIOD) != quarter || near_core_edge($realtime + REG_PERIOD));
+      #3;
+      raise_at_once = 1;
+      csr_access(0, WATCHDOG, 0, data, refused, request_time, ack_time);
+      reference_edges[quarter] = answer_edges(request_time, ack_time, 0);
+      check_answer(WATCHDOG, "outside a register reset", data, refused, 700, request_time, ack_time, 0);
+    end
+    $display("reads outside a register reset are answered %0d, %0d, %0d and %0d reg_clk edges after the port takes them, by quarter of the core_clk period",
+             reference_edges[0], reference_edges[1], reference_edges[2], reference_edges[3]);
+  endtask
+
+  // A register reset whose port input is low at exactly edges rising reg_clk edges, the first of them at a given
+  // phase of core_clk. The request toggle stands at 1 before it, or at 0 in the last phase without a read, so that
+  // the reset moves it or leaves it. A read is raised while the port is in reset (kind 1), in the first cycle after
+  // it (kind 2), or not at all (kind 0), and every read after the reset is timed.
+  task automatic short_register_reset(int edges, int phase, int kind);
+    realtime first_low;
+    realtime released;
+    realtime port_free;
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    string when;
+    if (request_toggle_model != !(phase == 3 && kind == 0))
+      timed_read(WATCHDOG, 700, 0, "before a register reset");
+    do begin
+      @(posedge reg_clk);
+      first_low = $realtime + REG_PERIOD;
+    end while (core_quarter(first_low) != phase || near_core_edge(first_low));
+    #2;
+    reg_rst_n = 0;
+    fork
+      begin
+        repeat (edges) @(posedge reg_clk);
+        #2;
+        reg_rst_n = 1;
+        released = $realtime - 2.0 + REG_PERIOD;
+      end
+      if (kind != 0) begin
+        repeat (kind == 1 ? 3 : edges + 3) @(posedge reg_clk);
+        #3;
+        raise_at_once = 1;
+        csr_access(0, WATCHDOG, 0, data, refused, request_time, ack_time);
+      end
+    join
+    request_toggle_model = 0;
+    port_free = released + PORT_RELEASE_EDGES * REG_PERIOD;
+    if (kind == 1)
+      when = "during";
+    else
+      when = "just after";
+    if (kind != 0)
+      check_answer(WATCHDOG, $sformatf("raised %s a %0d-edge register reset (phase %0d)", when, edges, phase),
+                   data, refused, 700, request_time, ack_time, port_free);
+    else
+      reg_cycles(edges + 3);
+    timed_read(HIST_SLOT_LENGTH, 5, port_free, $sformatf("after a %0d-edge register reset (phase %0d, kind %0d)", edges, phase, kind));
+    core_cycles(4);
+  endtask
+
+  // Short register resets with only the register port running: the receive clocks stop, and a reset of five edges
+  // first returns the request toggle to 0.
+  task automatic check_short_register_resets();
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_disrupt_until[lane] = 1.0e9;
+      stop_measuring(lane);
+    end
+    rx_running = 0;
+    write_register(WATCHDOG, 700);
+    write_register(HIST_SLOT_LENGTH, 5);
+    @(posedge reg_clk);
+    #2;
+    reg_rst_n = 0;
+    reg_cycles(5);
+    #2;
+    reg_rst_n = 1;
+    reg_cycles(4);
+    request_toggle_model = 0;
+    measure_reference_reads();
+    /* verilator unroll_disable */
+    for (int edges = 1; edges <= 3; edges++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int kind = 0; kind < 3; kind++)
+          short_register_reset(edges, phase, kind);
+  endtask
+
+  task automatic run_reg_reset_short();
+    error_plan = 1;
+    bring_up(2);
+    start_lanes();
+    wait_markers(8'hFF, 1, 1000);
+    check_short_register_resets();
+  endtask
+
+  // A receive reset whose port input is low at exactly edges rising rx_clk edges, with the lane's result toggle at 1
+  // and no result in flight: its last result has crossed and the next codeword has not ended. The toggle moves at
+  // every result and returns to 0 in a reset of two edges or more (the specification, section Resets). The lane
+  // then searches again and locks at the second marker codeword that starts in a word taken after the reset.
+  int short_resets_done = 0;
+  event short_resets_start;
+
+  task automatic short_receive_resets(int lane);
+    longint marker;
+    int toggle_base;
+    toggle_base = 0;
+    /* verilator unroll_disable */
+    for (int edges = 1; edges <= 3; edges++) begin
+      core_cycles(60);
+      do begin
+        @(posedge rx_clk[lane]);
+        #0.3;
+      end while ((results[lane] - toggle_base) % 2 != 1 || result_time[lane][results[lane] - 1] + cycles(48) > $realtime
+                 || result_time[lane][results[lane] - 1] + cycles(53) < $realtime);
+      rx_rst_n[lane] = 0;
+      measuring[lane] = 0;
+      lock_pending[lane] = -1;
+      source_disrupt_until[lane] = 1.0e9;
+      repeat (edges) @(posedge rx_clk[lane]);
+      #0.3;
+      rx_rst_n[lane] = 1;
+      if (edges >= 2)
+        toggle_base = results[lane];
+      marker = first_marker_from(lane, words_presented[lane] + 1);
+      measure_from[lane] = next_marker_after(lane, marker);
+      measuring[lane] = 1;
+      lock_pending[lane] = measure_from[lane];
+      lock_uncertain_until[lane] = 1.0e9;
+      source_disrupt_until[lane] = $realtime + cycles(60);
+      /* verilator unroll_disable */
+      for (int waited = 0; waited < 2000 && lock_pending[lane] >= 0; waited++)
+        @(posedge core_clk);
+      if (lock_pending[lane] >= 0)
+        fail($sformatf("lane %0d did not lock within 2000 cycles of a %0d-edge receive reset", lane, edges));
+    end
+    short_resets_done++;
+  endtask
+
+  // the lanes run their resets at once, each at its own rx_clk phase
+  for (genvar lane = 0; lane < LANES; lane++) begin : short_resets
+    always @(short_resets_start)
+      short_receive_resets(lane);
+  end
+
+  // Once the receive clocks stop, every result sent has arrived, and the counts and bins hold exactly the results
+  // that the lanes measured.
+  task automatic run_rx_reset_short();
+    int low;
+    int high;
+    error_plan = 1;
+    bring_up(2);
+    start_lanes();
+    ->short_resets_start;
+    wait (short_resets_done == LANES);
+    core_cycles(100);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_disrupt_until[lane] = 1.0e9;
+      stop_measuring(lane);
+    end
+    rx_running = 0;
+    core_cycles(30);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_count(lane);
+      /* verilator unroll_disable */
+      for (int bin = 0; bin < 16; bin++) begin
+        result_bounds(lane, $realtime, $realtime, low, high, bin);
+        if (high != 0)
+          expect_bin_since_reset(lane, bin);
+      end
+    end
+  endtask
+
   // sequencer
   realtime time_limit = 60000;
 
@@ -3178,19 +3896,46 @@ module pcs_monitor_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("trace_lane=%d", trace_lane));
     $display("test %s", test_name);
+    part_name = test_name;
+
+    // some runs go on with a second part, which the run of that part's own name runs alone
     case (test_name)
       "workload": run_workload();
       "errors": run_errors();
       "core_reset": run_core_reset();
-      "rx_reset": run_rx_reset();
-      "reg_reset": run_reg_reset();
+      "rx_reset": begin
+        run_rx_reset();
+        check_stale_markers();
+      end
+      "reg_reset": begin
+        run_reg_reset();
+        check_short_register_resets();
+      end
       "rx_clk_stop": run_rx_clk_stop();
       "ser": run_ser();
-      "crossbar": run_crossbar();
-      "hist_race": run_hist_race();
-      "settings": run_settings();
+      "crossbar": begin
+        run_crossbar();
+        part_name = "status_error";
+        run_status_error();
+      end
+      "hist_race": begin
+        run_hist_race();
+        part_name = "hist_slot_clear";
+        run_hist_slot_clear();
+      end
+      "settings": begin
+        part_name = "settings_power_up";
+        run_settings_power_up();
+        part_name = "settings";
+        run_settings();
+      end
       "status_error": run_status_error();
       "lock_loss": run_lock_loss();
+      "hist_slot_clear": run_hist_slot_clear();
+      "rx_reset_marker": run_rx_reset_marker();
+      "settings_power_up": run_settings_power_up();
+      "reg_reset_short": run_reg_reset_short();
+      "rx_reset_short": run_rx_reset_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_register(ID, 'h50434D31);

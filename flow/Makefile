@@ -32,9 +32,14 @@ define openroad
 endef
 
 # synthesis: level, design file
+# The hash takes the RTL files and, of the design file, only what synthesis
+# reads (top, files, inc), so that a change to the bench's part of it does
+# not rebuild the layout.
 define synthesis
 $(BUILD)/$(1)/synth.hash: FORCE
-	$$(call hash,$$(addprefix $(PROJECT_DIR)/,$$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(2))) $(PROJECT_DIR)/$(2) $(PROJECT_DIR)/flow/$(1)/config.mk)
+	@mkdir -p $$(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc")}, sort_keys=True))' $(PROJECT_DIR)/$(2) > $$@.design
+	$$(call hash,$$(addprefix $(PROJECT_DIR)/,$$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(2))) $$@.design $(PROJECT_DIR)/flow/$(1)/config.mk)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@echo "$(1) synthesis"

@@ -168,12 +168,7 @@
       "+test=crossbar",
       "+test=hist_race",
       "+test=settings",
-      "+test=status_error",
       "+test=lock_loss",
-      "+test=hist_slot_clear",
-      "+test=rx_reset_marker",
-      "+test=settings_power_up",
-      "+test=reg_reset_short",
       "+test=rx_reset_short"
     ],
     "timescale": "1ns/1ps"

@@ -41,18 +41,26 @@ module elastic_buffer #(
   assign write_index_next = (write_index == LAST_INDEX) ? FIRST_INDEX : write_index + 5'd1;
   assign write_pointer_next = write_index_next ^ (write_index_next >> 1);
 
+  // writer_settled, which the read side takes as the write side's reset,
+  // rises two edges after the reset ends
+  reg writer_settled;
+
   always @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       writing <= 1'b0;
+      writer_settled <= 1'b0;
     end else begin
       writing <= 1'b1;
+      writer_settled <= writing;
     end
   end
 
-  // The pointer returns to its first code one cycle into a write reset, so
-  // the read side sees the reset through its synchronizer before the jump.
+  // The pointer returns to its first code at the second consecutive edge of
+  // a write reset, two edges or more before writer_settled rises, so the
+  // read side sees the jump while it still sees the reset. A reset of one
+  // edge, which the read side may not see, leaves the pointer where it is.
   always @(posedge wr_clk) begin
-    if (!writing) begin
+    if (!wr_rst_n && !writing) begin
       write_index <= FIRST_INDEX;
       write_pointer <= FIRST_POINTER;
       write_slot <= {{(EB_DEPTH-1){1'b0}}, 1'b1};
@@ -107,7 +115,7 @@ module elastic_buffer #(
   sync_bit u_writer_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .data_in(wr_rst_n),
+    .data_in(writer_settled),
     .data_out(writer_running)
   );
 

@@ -98,9 +98,9 @@ reason = "each raw reset enters only its own two-flop reset_sync, as the specifi
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rx_reset_sync.stage2"]
+from = ["u_elastic_buffer.writer_settled"]
 modes = ["func"]
-reason = "the synchronized receive reset crosses into core_clk through the elastic buffer's own synchronizers (the specification, sections Resets and Elastic buffer)"
+reason = "the elastic buffer's write side takes the receive reset into writer_settled, which crosses to core_clk through a two-flop synchronizer in place of the reset (the specification, sections Resets and Elastic buffer)"
 
 [[crossing]]
 scheme = "reset"

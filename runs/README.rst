@@ -974,6 +974,114 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - routing, DRC (258 rules) and LVS trace pass
      - power 213.56 mW; cell area 8,450.1 um2; wire 1,147,900 um; IR drop 1.09%
+   * - ``lane-route-13``
+     - f244193 (RTL), eaf689c
+     - the partition in ``make-signoff-13``, twelve threads, about 3,200 s to its views beside the bench's and other simulations (detailed route 1,676 s)
+     - 
+     - 
+     - 
+     - 
+     - 0 violations after detailed route
+     - 39,567 cells from synthesis; 5,770.8 um2 routed
+   * - ``lane-signoff-13``
+     - 6cbfa1d (bench), eaf689c (configuration), database of ``lane-route-13``
+     - the partition's sign-off run again on the final bench, two jobs, ``--record``, 4,334 s: SIGNOFF FAIL, 25 checks pass, electrical (slew 0.336 ns at SS on one net's 20 loads) and clocks (77.5 ps clock slew at TT at two pins) fail (excerpt ``lane_signoff_13.txt``). Its first run in ``make-signoff-13`` read the bench while it was being rewritten and failed on it
+     - +33.1
+     - 
+     - +2.8
+     - 
+     - routing, DRC and LVS trace pass
+     - power 16.36 mW; coverage 100% and 100%; mutants 28 of 30 and 18 of 20
+   * - ``bench-13``
+     - 6cbfa1d on the RTL of f244193 and of 9ebbfa1
+     - ``signoff run signoff/pcs_monitor.toml --only lock,design,bench`` with the twelve runs, on each RTL: the four mended defects' checks fail before the mend and pass after it; ``rx_reset_short`` fails on both at the elastic buffer's assertion (``thirteenth_pass.rst``); 44 s of runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-cts-13``
+     - d950e79 (flow), f244193 (RTL)
+     - the top's clock tree in ``make-signoff-13``, twelve threads, 1,872 s beside other runs; 3,168 hold buffers (excerpt ``top_cts_grt_13.txt``)
+     - +7.52
+     - 0
+     - after repair
+     - 
+     - 
+     - core_clk 581 to 677 ps at SS, skew 96 ps; SRAM taps measured 503 to 641 ps for a target of 495
+   * - ``top-grt-13``
+     - d950e79
+     - the top's global route in ``make-signoff-13``, 2,911 s (slew repair 1,225 s, setup repair 502 s from -144.8 ps)
+     - +6.91
+     - 0
+     - left to the routed ECO
+     - 0 on every layer
+     - 
+     - 1,263,428 um; hold buffers 3.93% of cell area (own count)
+   * - ``top-route-13``
+     - d950e79
+     - the top's detailed route: the first, in ``make-signoff-13``, stopped by the kernel's out-of-memory killer after its first iteration (25.4 GB resident, with CI, the partition's sign-off and a scratch build beside it; ``make signoff`` ended at 9,919 s, status 1); run again alone from the global-route database by ``make -C flow NUM_CORES=12 top-final`` at 23:14, was in its first optimization pass (6,168 markers at 70% of it, 00:43 UTC) when the session landed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``flag-balance-probe-13``
+     - d950e79
+     - the ECO stage's balance of the ``fec_degraded`` registers tried on ``top-cts-13`` with placement estimates: the eight registers at 682.3 to 719.5 ps at SS, none 25 ps early; with a 5 ps threshold, two clock buffers of about 26 ps each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``hold-buffers-bad-input-13``
+     - 2d018fa
+     - the own hold-buffer count on the partition's final database with a delay cell added under another name: it fails (``hold_buffers_bad_input_13.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``lane-slew-probe-13``
+     - 7c35351
+     - ``scripts/lane_slew_probe.tcl`` and ``scripts/lane_clock_slew_probe.tcl`` on ``lane-route-13`` (``lane_slew_probe_13.txt``, ``lane_clock_slew_probe_13.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``ci-13``
+     - 4a96490
+     - CI's test command on a clean clone with an empty HOME: rc 0 in 1,062 s; bench, coverage and mutants OPEN on the pending rows of ``rx_reset_short``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``ci-13b``
+     - 54ea86b
+     - CI's test command on a clean clone with an empty HOME, beside the top's detailed route: rc 0 in 1,458 s; bench 25 of 25 items, coverage 99.87% of lines and 99.05% of branches, mutants 27 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``eb-mend-bench-13``
+     - 54ea86b
+     - the elastic buffer's mend: the bench's twelve runs on it in a scratch copy, all pass (the only failure was the pending row of ``rx_reset_short``, then stale and since removed); CI on 54ea86b: rc 0 (``ci-13b``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Stage times of the placement runs at four threads, in seconds: partition
 synthesis 196, scan swap 13, pins 11, grid 36, global placement 129, detailed
@@ -1064,3 +1172,9 @@ twelfth pass's final database of the top (``make-signoff-12``).
 ``make_signoff_12.txt``, ``lane_signoff_12.txt``, ``top_signoff_12.txt``,
 ``budgets_final_12.txt``, ``top_cts_grt_12.txt`` and ``cts_profile_12.txt``
 are excerpts copied from the logs of the twelfth pass's runs.
+``pcs_monitor_global_route_13.png`` is ``scripts/layout_picture.py --plan``
+on the thirteenth pass's global-route database of the top (``top-grt-13``).
+``make_signoff_13.txt``, ``lane_signoff_13.txt``, ``top_cts_grt_13.txt``,
+``lane_slew_probe_13.txt``, ``lane_clock_slew_probe_13.txt`` and
+``hold_buffers_bad_input_13.txt`` are excerpts copied from the logs of the
+thirteenth pass's runs and probes.

@@ -22,42 +22,44 @@ left for the chip's management controller. Drawn by
 ## Targets and results
 
 Figures name their run (see `runs/README.rst`) and the commit of the scripts
-that made it. They come from the twelfth pass, the last `make signoff` from
-an empty build folder (`make-signoff-12` at 36d26ac): the partition's
-sign-off run (`lane-signoff-12`), the top's (`top-signoff-12`) and the
-project's own scripts on both final databases with the flow's extracted
-parasitics (`budgets-final-12`). That build balanced `core_clk` to the
-middle of the partition's register range, which b24347b takes back, so
-the top's setup and hold figures are worse than the tenth pass's, which
-are given beside them (`top-signoff-10` at b5e634b on `top-route-8`).
-Older rows name their own runs.
+that made it. The partition's come from the thirteenth pass, on the RTL
+of f244193 (`lane-route-13`, `lane-signoff-13` at 6cbfa1d's bench). The
+top's final figures come from the twelfth pass, on the RTL before
+f244193, the last top built to its final database and signed off
+(`make-signoff-12` at 36d26ac: `top-signoff-12`, and the project's own
+scripts on both final databases with the flow's extracted parasitics,
+`budgets-final-12`); that build balanced `core_clk` to the middle of the
+partition's register range, which b24347b takes back, so its setup and
+hold figures are worse than the tenth pass's, given beside them
+(`top-signoff-10` at b5e634b on `top-route-8`). The thirteenth pass's top
+reached global route (`top-grt-13`). Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +49.0 ps; top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`) | `lane-signoff-12`, `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b |
-| hold, functional mode | slack >= 0 at every corner | partition meets (+2.2 ps, its worst over both modes); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-12`; `top-signoff-12`; `budgets-final-12` |
+| setup, SS, functional mode | slack >= 0 | partition +33.1 ps (`lane-signoff-13`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The thirteenth pass's top: +7.52 ps after its clock tree, +6.91 ps at global route | `lane-signoff-13`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-13`, `top-grt-13` at d950e79 |
+| hold, functional mode | slack >= 0 at every corner | partition meets (+2.8 ps, its worst over both modes, `lane-signoff-13`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-13`; `top-signoff-12`; `budgets-final-12` |
 | hold, shift mode | slack >= 0 at every corner | partition meets; top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752) | `lane-signoff-12`; `top-signoff-12`; `budgets-final-12` |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +176.5 ps (functional), +555.1 ps (shift); missed on functional setup and on hold at FF | `budgets-final-12` |
 | `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 548.6 to 825.0 ps, mean 639.9 ps, skew 276.4 ps, missed: the crossbar's registers of lanes 0 and 7 latest, 24 ps later than before with the balance to the partitions' middle (taken back); 177.0 ps in `budgets-final-10`. At the clock tree of ec1fc31 the top's own registers span 91 ps (`top-cts-12e`, not yet routed) | own `clock_report.tcl`, `budgets-final-12`; `top-cts-12e` |
 | `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 59.6 to 61.6 ps for lanes 0, 2, 3, 5, 6 and 7 (107.0 to 111.5 ps in `budgets-final-10`), met with the receive registers balanced to the middle of the partition's range; 86.8 and 83.6 ps for lanes 1 and 4, missed (a delay chain's last stage 28 ps past the middle; ec1fc31 gives it back, `top-cts-12e`); insertion means 327.4 to 350.9 ps, the window missed by one scan lockup latch a lane (391 ps) and by lanes 1 and 4 (from 306 ps) | own `clock_report.tcl`, `budgets-final-12` |
 | partition's own insertion | what the top leaves it | `core_clk` 172 to 217 ps, `rx_clk` 238 to 295 ps, `scan_clk` up to 360 ps from its pins (final slow model's clock tree arcs) | `lane-route-12` |
 | scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 48.2 to 114.5 ps early at SS, all within the limit; SRAMs 0 to 5 and 7 31 to 52 ps short of the 100 ps targets, missed; SRAMs 0 to 3 55 to 65 ps from the arrival their tree recorded (50 allowed) | own `offset_report.py`, `budgets-final-12`; `sram-targets-9` |
-| hold buffers | under 8% of cell area per level | partition 2.14% (1,705 cells); top 7.92% (6,560 cells, 668.9 of 8,450.1 um2); at the clock tree of ec1fc31, 3,793 hold buffers against 4,827 (`top-cts-12e`) | own `hold_buffers.tcl`, `budgets-final-12` |
+| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 1.74% (1,377 cells, `lane-route-13`); top 7.92% (6,560 cells, 668.9 of 8,450.1 um2) by the count of the time, which left out the routed mend's 407 delay cells (`hold_mend_N`, 41.5 um2): with them 8.41%, missed. The count takes them since 2d018fa. The thirteenth pass's top: 3.93% at global route (3,168 cells), before the routed hold repair | own `hold_buffers.tcl`, `budgets-final-12`; at 2d018fa on `lane-route-13` and `top-grt-13` |
 | SLVT share | at most 35% of cells | partition 0.0%, top 2.5% (1,519 of 60,887 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-12` |
 | utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.1% routed; top 53.2% at the start | `lane-signoff-3`; `budgets-final-12` |
 | channels between partitions | at most 10 um | 8.64 um | `budgets-final-12` |
 | scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-12` |
 | reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-12` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%; top 1.09% | `lane-signoff-3`; `top-signoff-12` |
-| power | | partition 16.48 mW on the present bench's workload; top 213.56 mW with its eight partitions, on the workload | `lane-signoff-12`; `top-signoff-12` |
-| routing and DRC | no violation | partition: no router violation, DRC deck and LVS trace clean; top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass | `lane-signoff-12`; `top-signoff-12` |
-| electrical | Liberty's and the SDC's limits | partition passes; top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (`transmit_lane[2].u_word_select`), and over it at TT too; the clocks check fails 2 of 37 items | `lane-signoff-12`; `top-signoff-12` |
-| planned cells | partition 26,000, top 17,000 | partition 39,598 from synthesis; top 45,570 from synthesis | `lane-signoff-12`; `top-signoff-12` |
-| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-12`; `top-signoff-12` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition passes (`lane-signoff-13`; 0.31% in `lane-signoff-3`); top 1.09% | `lane-signoff-13`; `top-signoff-12` |
+| power | | partition 16.36 mW on the present bench's workload (`lane-signoff-13`); top 213.56 mW with its eight partitions, on the workload (`top-signoff-12`) | `lane-signoff-13`; `top-signoff-12` |
+| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass (`lane-signoff-13`); top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass (`top-signoff-12`) | `lane-signoff-13`; `top-signoff-12` |
+| electrical | Liberty's and the SDC's limits | partition fails on this layout: slew up to 0.336 ns at SS against 0.32 ns on 20 loads of one placement buffer in the syndrome engine (0.353 ns at FF), and the clocks check's clock slew, 77.5 ps at TT against 60 ps at two clock pins of `u_tx_port`; both passed on every earlier layout. Top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (a hold buffer, repaired again after the hold repair since 12071e4); the clocks check fails 2 of 37 items (the flag registers' port skew, balanced in the ECO stage since d950e79) | `lane-signoff-13`; `top-signoff-12` |
+| planned cells | partition 26,000, top 17,000 | partition 39,567 from synthesis (f244193); top 47,486 from synthesis (f244193; 45,570 before) | `lane-signoff-13`; `top-synth-13` |
+| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-13`; `top-signoff-12` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.04% | `lane-signoff-3`; `top-signoff-5` |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 16 of 20; top 28 of 30 and 19 of 20; with the present bench partition 28 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | `lane-signoff-3`; `top-signoff-5`; `bench-mutants-7`, and for the top again with the crossbar's stage in `bench-mutants-8` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks (`lane-signoff-12`, with the figures of `lane-signoff-10` and `-11`); top: SIGNOFF FAIL in `top-signoff-12`, 26 checks pass; slack (setup -35.4 ps, hold -2.0 ps functional and -47.7 ps shift at FF), clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns against 0.32 ns) fail. Closest earlier: `top-signoff-10`, every check but its own stale pending row. The top is not signed off | `lane-signoff-12`, `top-signoff-12` at 36d26ac; `top-signoff-10` at b5e634b |
+| coverage | 90% of lines and branches | partition 100% and 100% (`lane-signoff-13`); top 99.87% and 99.04% (`top-signoff-5`); the top's coverage on the present bench: 99.87% and 99.05% (`ci-13b`, 54ea86b) | `lane-signoff-13`; `top-signoff-5`; `ci-13b` at 54ea86b |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 18 of 20 (`lane-signoff-13`); top 28 of 30 and 19 of 20 (`top-signoff-5`), 27 of 30 and 20 of 20 with the crossbar's stage (`bench-mutants-8`); the top's mutants on the present bench: 27 of 30 and 20 of 20 (`ci-13b`, 54ea86b) | `lane-signoff-13`; `top-signoff-5`; `bench-mutants-8`; `ci-13b` at 54ea86b |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL on the thirteenth pass's layout, 25 checks pass, electrical and clocks fail (`lane-signoff-13`; SIGNOFF PASS on the twelfth pass's, `lane-signoff-12`). Top: SIGNOFF FAIL in `top-signoff-12`, 26 checks pass; slack (setup -35.4 ps, hold -2.0 ps functional and -47.7 ps shift at FF), clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns against 0.32 ns) fail; no sign-off run on the mended RTL. Closest earlier: `top-signoff-10`, every check but its own stale pending row. Neither level is signed off on the present RTL | `lane-signoff-13` at 6cbfa1d; `top-signoff-12` at 36d26ac; `top-signoff-10` at b5e634b |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -172,10 +174,30 @@ Open:
   `core_clk` skew 91 ps at the tree, 3,793 hold buffers against 4,827;
   setup -31.6 ps at its global route, `top-grt-12e`). Neither has been
   through detailed route.
+- The thirteenth pass (`runs/thirteenth_pass.rst`) mended four defects of
+  the RTL at their cause, and the same cause in the result crossing
+  (f244193): the histogram's clearing after two slot advances a few cycles
+  apart, a marker pattern taken from words received during a receive reset,
+  the settings after a receive reset, and a request invented by a one-cycle
+  register reset. The bench checks each through the ports and fails on the
+  RTL before the mend (6cbfa1d); its new run `rx_reset_short` found the same
+  cause once more in the elastic buffer (a one-edge receive reset), mended
+  in 54ea86b, which has not been through layout. Both levels were
+  built again on f244193 (`make-signoff-13`). The partition's sign-off
+  (`lane-signoff-13`) passes 25 checks and fails two that passed before,
+  electrical (0.336 ns of slew against 0.32 ns on one net's 20 loads) and
+  clocks (77.5 ps of clock slew at TT against 60 ps at two pins), both
+  listed in `signoff/pending`. The top's clock tree and global route read
+  setup +7.5 and +6.9 ps with no overflow (`top-cts-13`, `top-grt-13`),
+  the best global route of any pass; its first detailed route was stopped
+  by the kernel for lack of memory, and the second was in its first optimization pass (6,168 markers at 70% of it, 00:43 UTC) when the
+  session landed. The top has no final database, sign-off or own-script
+  figures on the mended RTL: its figures below are the twelfth pass's.
 - One `make signoff` from an empty build folder took 5 h 22 min (19,325 s) on this
-  machine, over the five hours (see below).
+  machine, over the five hours (see below); the thirteenth pass's did not
+  finish (above).
 
-`runs/twelfth_pass.rst` records the last pass, and `runs/eleventh_pass.rst`, `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
+`runs/thirteenth_pass.rst` records the last pass, and `runs/twelfth_pass.rst`, `runs/eleventh_pass.rst`, `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and
 `runs/first_full_pass.rst` the earlier ones.

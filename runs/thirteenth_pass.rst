@@ -58,8 +58,8 @@ What changed before the run
 The partition (``lane-route-13``, ``lane-signoff-13``)
 ------------------------------------------------------
 
-Built in about 3,200 s at twelve threads, beside the bench's and the
-helpers' simulations (synthesis 209 s, global placement 194, clock tree
+Built in about 3,200 s at twelve threads, beside the bench's runs and
+other simulations (synthesis 209 s, global placement 194, clock tree
 231, global route 491, detailed route 1,676 with 0 violations). Synthesis
 counts 39,567 cells; routed cell area 5,770.8 um2.
 

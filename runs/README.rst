@@ -1002,7 +1002,7 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 
    * - ``top-cts-13``
-     - d950e79 (flow), f244193 (RTL)
+     - f244193
      - the top's clock tree in ``make-signoff-13``, twelve threads, 1,872 s beside other runs; 3,168 hold buffers (excerpt ``top_cts_grt_13.txt``)
      - +7.52
      - 0
@@ -1011,7 +1011,7 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - core_clk 581 to 677 ps at SS, skew 96 ps; SRAM taps measured 503 to 641 ps for a target of 495
    * - ``top-grt-13``
-     - d950e79
+     - f244193
      - the top's global route in ``make-signoff-13``, 2,911 s (slew repair 1,225 s, setup repair 502 s from -144.8 ps)
      - +6.91
      - 0
@@ -1020,7 +1020,7 @@ and DRC have no figure before the clock tree and routing stages.
      - 
      - 1,263,428 um; hold buffers 3.93% of cell area (own count)
    * - ``top-route-13``
-     - d950e79
+     - f244193
      - the top's detailed route: the first, in ``make-signoff-13``, stopped by the kernel's out-of-memory killer after its first iteration (25.4 GB resident, with CI, the partition's sign-off and a scratch build beside it; ``make signoff`` ended at 9,919 s, status 1); run again alone from the global-route database by ``make -C flow NUM_CORES=12 top-final`` at 23:14, was in its first optimization pass (6,168 markers at 70% of it, 00:43 UTC) when the session landed
      - 
      - 

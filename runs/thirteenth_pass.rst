@@ -10,13 +10,15 @@ synthesis beside it, and then::
 
     make signoff NUM_CORES=12 LANE_CORES=12 JOBS=8 LANE_JOBS=3 RECORD=--record
 
-from 20:23 (``make-signoff-13``). The top's flow scripts of d950e79 ran
-(the ECO stage's hash is taken when the stage starts, and eco.tcl was last
-changed in d950e79, before that). The partition's sign-off ran beside the
-top's flow. Stage times are in ``make_signoff_13.txt``.
+from 20:23 (``make-signoff-13``), on the files committed as f244193. The
+ECO stage's changes
+(12071e4, d950e79) were committed during the run, before that stage, whose
+hash is taken when it starts; the run did not reach it. The partition's
+sign-off ran beside the top's flow. Stage times are in
+``make_signoff_13.txt``.
 
-What changed before the run
----------------------------
+What changed for the run
+------------------------
 
 - f244193, the RTL:
 

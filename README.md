@@ -36,7 +36,7 @@ reached global route (`top-grt-13`). Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +33.1 ps (`lane-signoff-13`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The thirteenth pass's top: +7.52 ps after its clock tree, +6.91 ps at global route | `lane-signoff-13`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-13`, `top-grt-13` at d950e79 |
+| setup, SS, functional mode | slack >= 0 | partition +33.1 ps (`lane-signoff-13`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The thirteenth pass's top: +7.52 ps after its clock tree, +6.91 ps at global route | `lane-signoff-13`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-13`, `top-grt-13` at f244193 |
 | hold, functional mode | slack >= 0 at every corner | partition meets (+2.8 ps, its worst over both modes, `lane-signoff-13`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-13`; `top-signoff-12`; `budgets-final-12` |
 | hold, shift mode | slack >= 0 at every corner | partition meets; top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752) | `lane-signoff-12`; `top-signoff-12`; `budgets-final-12` |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +176.5 ps (functional), +555.1 ps (shift); missed on functional setup and on hold at FF | `budgets-final-12` |

@@ -1021,7 +1021,7 @@ and DRC have no figure before the clock tree and routing stages.
      - 1,263,428 um; hold buffers 3.93% of cell area (own count)
    * - ``top-route-13``
      - f244193
-     - the top's detailed route: the first, in ``make-signoff-13``, stopped by the kernel's out-of-memory killer after its first iteration (25.4 GB resident, with CI, the partition's sign-off and a scratch build beside it; ``make signoff`` ended at 9,919 s, status 1); run again alone from the global-route database by ``make -C flow NUM_CORES=12 top-final`` at 23:14, was in its first optimization pass (6,168 markers at 70% of it, 00:43 UTC) when the session landed
+     - the top's detailed route: the first, in ``make-signoff-13``, stopped by the kernel's out-of-memory killer after its first iteration (25.4 GB resident, with CI, the partition's sign-off and a scratch build beside it; ``make signoff`` ended at 9,919 s, status 1); run again alone from the global-route database by ``make -C flow NUM_CORES=12 top-final`` at 23:14, was in its second optimization pass (2,630 markers at 30% of it, 01:08 UTC) when the session landed
      - 
      - 
      - 

@@ -186,7 +186,7 @@ partition's sign-off and a scratch build of the partition ran beside it.
 stopped, and ``make -C flow NUM_CORES=12 top-final`` went on from the
 global-route database at 23:14 (``top-route-13``).
 
-The second detailed route was in its first optimization pass (6,168 markers at 70% of it, 00:43 UTC) when the session landed,
+The second detailed route was in its second optimization pass (2,630 markers at 30% of it, 01:08 UTC) when the session landed,
 which ended it. The top has no final database, sign-off or own-script
 figures on the mended RTL. The global-route database is drawn in
 ``pcs_monitor_global_route_13.png``.

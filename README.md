@@ -190,7 +190,7 @@ Open:
   listed in `signoff/pending`. The top's clock tree and global route read
   setup +7.5 and +6.9 ps with no overflow (`top-cts-13`, `top-grt-13`),
   the best global route of any pass; its first detailed route was stopped
-  by the kernel for lack of memory, and the second was in its first optimization pass (6,168 markers at 70% of it, 00:43 UTC) when the
+  by the kernel for lack of memory, and the second was in its second optimization pass (2,630 markers at 30% of it, 01:08 UTC) when the
   session landed. The top has no final database, sign-off or own-script
   figures on the mended RTL: its figures below are the twelfth pass's.
 - One `make signoff` from an empty build folder took 5 h 22 min (19,325 s) on this

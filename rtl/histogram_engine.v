@@ -71,12 +71,12 @@ module histogram_engine (
   assign start_update = port_free && !start_read && (queue_fill != 4'd0);
   assign start_clear = port_free && pipeline_empty && !read_pending && (queue_fill == 4'd0) && ((stale_bins | prior_bins) != 16'd0);
 
-  // The previous slot's clearing writes still due are kept in prior_bins
-  // when the slot advances, and are made first. Each advance after the
-  // first needs a result counted after the advance before it, and results
-  // are at least 54 cycles apart, so three advances span at least 55
-  // cycles, in which the 16 writes of the oldest slot are made; the bench
-  // checks that prior_bins is empty at every advance.
+  // The previous slot's clearing writes still due are kept
+  // in prior_bins when the slot advances, and are made first.
+  // Each advance after the first needs a result counted after
+  // the advance before it, and results are at least 54 cycles
+  // apart, so three advances span at least 55 cycles, in which
+  // the 16 writes of the oldest slot are made.
   assign clear_prior = (prior_bins != 16'd0);
   assign clear_mask = clear_prior ? prior_bins : stale_bins;
   assign clear_slot = clear_prior ? prior_slot : slot;

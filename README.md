@@ -22,45 +22,47 @@ left for the chip's management controller. Drawn by
 ## Targets and results
 
 Figures name their run (see `runs/README.rst`) and the commit of the scripts
-that made it. The partition's come from the fourteenth pass, on the
-present RTL (`lane-eco-14`, its final database, and `lane-signoff-14b` at
-58ccbdc). The top's final figures come from the twelfth pass, on the RTL before
-f244193, the last top built to its final database and signed off
-(`make-signoff-12` at 36d26ac: `top-signoff-12`, and the project's own
-scripts on both final databases with the flow's extracted parasitics,
-`budgets-final-12`); that build balanced `core_clk` to the middle of the
-partition's register range, which b24347b takes back, so its setup and
-hold figures are worse than the tenth pass's, given beside them
-(`top-signoff-10` at b5e634b on `top-route-8`). The thirteenth pass's top
-and the fourteenth pass's top, on the present RTL, reached global route
-(`top-cts-14`, `top-grt-14`). Older rows name their own runs.
+that made it. The partition's come from the fourteenth pass's layout, on
+the present RTL (`lane-eco-14`, its final database), signed off again at
+81a4632 (`lane-signoff-15`). The top's final figures come from the twelfth
+pass, on the RTL before f244193, the last top built to its final database
+and signed off (`make-signoff-12` at 36d26ac: `top-signoff-12`, and the
+project's own scripts on both final databases with the flow's extracted
+parasitics, `budgets-final-12`); that build balanced `core_clk` to the
+middle of the partition's register range, which b24347b takes back, so
+its setup and hold figures are worse than the tenth pass's, given beside
+them (`top-signoff-10` at b5e634b on `top-route-8`). The top on the
+present RTL (`make-signoff-15` at 81a4632, on the fourteenth pass's clock
+tree and global route) has been routed and through its routed ECO stage
+(`top-route-15`, `top-eco-15`); its figures from those stages stand beside
+the twelfth pass's. Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-14b`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The fourteenth pass's top, on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route | `lane-signoff-14b`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc |
-| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-14b`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-14b`; `top-signoff-12`; `budgets-final-12` |
-| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752) | `lane-signoff-14b`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12` |
+| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15` at 81a4632 |
+| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12` |
+| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on the present RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction), missed on the crossbar's stage registers, between lanes whose shift clocks come through different halves of the scan trunk and delay chains (`shift-clock-probe-15`) | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15` |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +176.5 ps (functional), +555.1 ps (shift); missed on functional setup and on hold at FF | `budgets-final-12` |
 | `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 548.6 to 825.0 ps, mean 639.9 ps, skew 276.4 ps, missed: the crossbar's registers of lanes 0 and 7 latest, 24 ps later than before with the balance to the partitions' middle (taken back); 177.0 ps in `budgets-final-10`. At the clock tree of ec1fc31 the top's own registers span 91 ps (`top-cts-12e`, not yet routed) | own `clock_report.tcl`, `budgets-final-12`; `top-cts-12e` |
 | `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 59.6 to 61.6 ps for lanes 0, 2, 3, 5, 6 and 7 (107.0 to 111.5 ps in `budgets-final-10`), met with the receive registers balanced to the middle of the partition's range; 86.8 and 83.6 ps for lanes 1 and 4, missed (a delay chain's last stage 28 ps past the middle; ec1fc31 gives it back, `top-cts-12e`); insertion means 327.4 to 350.9 ps, the window missed by one scan lockup latch a lane (391 ps) and by lanes 1 and 4 (from 306 ps) | own `clock_report.tcl`, `budgets-final-12` |
-| partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-14b` |
+| partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-15` |
 | scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 48.2 to 114.5 ps early at SS, all within the limit; SRAMs 0 to 5 and 7 31 to 52 ps short of the 100 ps targets, missed; SRAMs 0 to 3 55 to 65 ps from the arrival their tree recorded (50 allowed) | own `offset_report.py`, `budgets-final-12`; `sram-targets-9` |
 | hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2, the routed ECO's hold buffers among them); top 7.92% (6,560 cells, 668.9 of 8,450.1 um2) by the count of the time, which left out the routed mend's 407 delay cells (`hold_mend_N`, 41.5 um2): with them 8.41%, missed. The count takes them since 2d018fa. The fourteenth pass's top: 4.37% at global route (3,526 cells, 359.8 of 8,227.5 um2), before the routed hold repair | own `hold_buffers.tcl`, `budgets-final-12`; at 09d52fc on `lane-eco-14`; at 4c73878 on `top-grt-14` |
 | SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells, `lane-eco-14`), top 2.5% (1,519 of 60,887 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-12`; `lane-eco-14` |
-| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.2% on its final database; top 53.2% at the start | `lane-signoff-3`, `lane-signoff-14b`; `budgets-final-12` |
+| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.2% on its final database; top 53.2% at the start | `lane-signoff-3`, `lane-signoff-15`; `budgets-final-12` |
 | channels between partitions | at most 10 um | 8.64 um | `budgets-final-12` |
 | scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-12` |
 | reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-12` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top 1.09% | `lane-signoff-14b`; `top-signoff-12` |
-| power | | partition 16.53 mW on the present bench's workload (`lane-signoff-14b`); top 213.56 mW with its eight partitions, on the workload (`top-signoff-12`) | `lane-signoff-14b`; `top-signoff-12` |
-| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass (`lane-signoff-14b`); top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass (`top-signoff-12`) | `lane-signoff-14b`; `top-signoff-12` |
-| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too (`lane-signoff-14b`); the thirteenth pass's layout failed both (0.336 ns of slew against 0.32 ns, 77.5 ps of clock slew against 60 ps, `lane-signoff-13`), mended by leaf clock clusters of 8 and a slew margin at global route (e5f96e3). Top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (a hold buffer, repaired again after the hold repair since 12071e4); the clocks check fails 2 of 37 items (the flag registers' port skew, balanced in the ECO stage since d950e79) | `lane-signoff-14b`, `lane-signoff-13`; `top-signoff-12` |
-| planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis (54ea86b); top 47,486 from synthesis (f244193; 45,570 before) | `lane-signoff-14b`; `top-synth-13` |
-| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-14b`; `top-signoff-12`; `ci-14` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top 1.09% | `lane-signoff-15`; `top-signoff-12` |
+| power | | partition 16.53 mW on the present bench's workload (`lane-signoff-15`); top 213.56 mW with its eight partitions, on the workload (`top-signoff-12`) | `lane-signoff-15`; `top-signoff-12` |
+| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass (`lane-signoff-15`); top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass (`top-signoff-12`) | `lane-signoff-15`; `top-signoff-12` |
+| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too (`lane-signoff-15`); the thirteenth pass's layout failed both (0.336 ns of slew against 0.32 ns, 77.5 ps of clock slew against 60 ps, `lane-signoff-13`), mended by leaf clock clusters of 8 and a slew margin at global route (e5f96e3). Top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (a hold buffer, repaired again after the hold repair since 12071e4); the clocks check fails 2 of 37 items (the flag registers' port skew, balanced in the ECO stage since d950e79) | `lane-signoff-15`, `lane-signoff-13`; `top-signoff-12` |
+| planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis (54ea86b); top 47,486 from synthesis (f244193; 45,570 before) | `lane-signoff-15`; `top-synth-13` |
+| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-15`; `top-signoff-12`; `ci-14` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
-| coverage | 90% of lines and branches | partition 100% and 100% (`lane-signoff-14b`); top 99.87% and 99.05% on the present bench and RTL (`ci-14`) | `lane-signoff-14b`; `ci-14` at 5fb08f2 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20 (`lane-signoff-14b`); top 27 of 30 and 20 of 20 on the present bench and RTL (`ci-14`) | `lane-signoff-14b`; `ci-14` at 5fb08f2 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL, 27 checks (`lane-signoff-14b`). Top: SIGNOFF FAIL in `top-signoff-12`, 26 checks pass; slack (setup -35.4 ps, hold -2.0 ps functional and -47.7 ps shift at FF), clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns against 0.32 ns) fail; no sign-off run on the mended RTL. Closest earlier: `top-signoff-10`, every check but its own stale pending row. The top is not signed off on the present RTL | `lane-signoff-14b` at 58ccbdc; `top-signoff-12` at 36d26ac; `top-signoff-10` at b5e634b |
+| coverage | 90% of lines and branches | partition 100% and 100% (`lane-signoff-15`); top 99.87% and 99.05% on the present bench and RTL (`ci-14`) | `lane-signoff-15`; `ci-14` at 5fb08f2 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20 (`lane-signoff-15`); top 27 of 30 and 20 of 20 on the present bench and RTL (`ci-14`) | `lane-signoff-15`; `ci-14` at 5fb08f2 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL, 27 checks (`lane-signoff-15`). Top: SIGNOFF FAIL in `top-signoff-12`, 26 checks pass; slack (setup -35.4 ps, hold -2.0 ps functional and -47.7 ps shift at FF), clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns against 0.32 ns) fail; no sign-off run on the mended RTL. Closest earlier: `top-signoff-10`, every check but its own stale pending row. The top is not signed off on the present RTL | `lane-signoff-15` at 81a4632; `top-signoff-12` at 36d26ac; `top-signoff-10` at b5e634b |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -69,37 +71,54 @@ Open items with their figures stand in `signoff/pending`.
 The partition is signed off on the present RTL. The top is not.
 
 - The partition's fourteenth-pass database (`lane-eco-14`, its routed
-  database after the routed ECO stage) gives SIGNOFF PASS, 27 checks
-  (`lane-signoff-14b`), and the own scripts pass its hold-buffer and SLVT
-  shares.
+  database after the routed ECO stage) gives SIGNOFF PASS, 27 checks, at
+  81a4632 (`lane-signoff-15`), and the own scripts pass its hold-buffer and
+  SLVT shares.
 - The top was last built to its final database and signed off in the
   twelfth pass (`top-signoff-12`), on the RTL before the mends of f244193
   and 54ea86b and with the partition of that pass: SIGNOFF FAIL on slack,
   clocks and electrical, 26 checks pass. Its figures in the table are that
-  pass's. On the present RTL and partition the top's build
-  (`make-signoff-14b`) had finished its clock tree (`top-cts-14`: setup
-  +10.66 ps, 3,526 hold buffers, `core_clk` 567 to 687 ps at SS) and its
-  global route (`top-grt-14`: no overflow, setup +1.13 ps, TNS 0, hold
-  buffers 4.37% of cell area) and was in its detailed route when the
-  session landed, so the top has no final database, sign-off or
-  own-script figure on them.
+  pass's.
+- On the present RTL and partition (`make-signoff-15`), the top has its
+  clock tree (`top-cts-14`), global route (`top-grt-14`), detailed route
+  (`top-route-15`, no violation) and routed ECO stage (`top-eco-15`). After
+  the ECO, on its own extraction, setup reads -71.95 ps, shift-mode hold
+  -106.46 ps at FF and slew 0.333 ns at three pins: the top misses slack
+  and slew on this layout before its sign-off run. The shift-mode hold
+  misses are on the crossbar's stage registers, fed from another lane's
+  crossbar registers or from the flag registers, whose shift clocks come
+  through different halves of the scan trunk and different delay chains
+  (`shift-clock-probe-15`); the hold repair and the delay-cell mend left
+  them for lack of functional setup room. The cause is in the top's
+  shift-mode clock tree, and the remedy needs a new clock tree and every
+  stage after it.
+- The top's threshold-voltage stage, final database, sign-off run and own
+  scripts on the present RTL had not run when this was written; the top's
+  hold-buffer share on a final database is known only for
+  `make-signoff-12`'s (8.41%, over the 8%).
 - Each miss stands in `signoff/pending` with its figure: the `core_clk`
   insertion and skew, the `rx_clk_N` insertion, the SRAM clock offsets,
   flat timing across the hierarchy and the top's hold-buffer share, all
   from the twelfth pass's final databases.
-- The routed ECO stage's second slew repair (after the hold repair) has
-  run on the partition only; the top's ECO stage with it, and with the
-  `fec_degraded` balance, has not yet run in a whole build.
 - Not checked: the histogram's bound of two slots with clearing writes due
   (the bench reads only the ports), and the elastic buffer's last read
   after a receive reset alone (the specification's restart table), which no
-  bench run pins. The top bench's runs take 45 s together, over the 40 s
-  that the sign-off command asks for.
+  bench run pins. The top bench's runs take 45 to 55 s together, over the
+  40 s that the sign-off command asks for.
+- Three mutants of the top's draw survive the bench (27 of 30 caught, the
+  bar is 85%) in `ci-15`: number 5 (`prefix_level`, a term of the
+  increment's prefix at its 64-bit level stuck at 1 in lane 4's histogram
+  engine), 7 (`csr_block`, the `busy` value under `!register_side_active`
+  stuck at 0) and 27 (`result_sync`, the reset that clears lane 4's
+  `dst_valid` stuck inactive). No better test has been written for them
+  yet.
 - `make signoff` from an empty build folder took 5 h 22 min
-  (`make-signoff-12`), over the five hours, and on the machine of the
-  thirteenth and fourteenth passes it does not fit in one session.
+  (`make-signoff-12`), over the five hours. On the machine of the
+  thirteenth to fifteenth passes the top's detailed route alone took
+  2 h 35 min and its routed ECO 2 h 4 min (`top-route-15`, `top-eco-15`),
+  and the whole run does not fit in one session.
 
-`runs/README.rst` lists every run, and `runs/fourteenth_pass.rst` records
+`runs/README.rst` lists every run, and `runs/fifteenth_pass.rst` records
 the last pass; the earlier passes have records of their own in `runs/`.
 
 ## Planned size

@@ -62,6 +62,21 @@ registers next), setup -71.95 ps, and slew over the 0.32 ns at three pins
 threshold-voltage stage after it read setup -35.70 ps and hold
 -47.67 ps.
 
+The threshold-voltage stage (``top-vt-15``, 857 s) swapped 195 cells to a
+faster flavour and kept back 2,047 for hold: setup -71.95 ps to
+-20.09 ps, hold -106.46 ps unchanged. Final database 152 s, GDS 72 s
+(912,916 vias of 912,916 in the DEF). The top was built 17,916 s after
+the start of ``make signoff``. The final database is drawn in
+``pcs_monitor_final_15.png``.
+
+Own scripts on the final databases, run by hand beside the sign-off run
+(``top-own-15``, ``top_own_15.txt``): hold buffers 5.54% of the top's cell
+area (4,547 cells, 409 of them the routed mend's, 462.7 of 8,344.8 um2)
+and 2.58% of the partition's, both under 8%; SLVT 1.1% of the top's cells
+(683 of 59,906) and 0.0% of the partition's. The top's share is low
+because the hold repair and the mend left the shift-mode hold misses
+alone, not because hold is met.
+
 The shift-mode hold misses (``shift-clock-probe-15``)
 -----------------------------------------------------
 

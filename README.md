@@ -11,12 +11,12 @@ lane, and serves a request/acknowledge register port. Transmitted marker
 codewords carry the lane's status, with their parity patched. No data is
 corrected.
 
-![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_12.png)
+![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_15.png)
 
-*The top's final database in run `make-signoff-12` (36d26ac): lanes 0 to 7
-(blue) on the south strip, the histogram SRAMs 0 to 7 (red) in pairs along
-the upper leg's north edge, the top's standard cells in grey, and the notch
-left for the chip's management controller. Drawn by
+*The top's final database in run `make-signoff-15` (81a4632, the present
+RTL): lanes 0 to 7 (blue) on the south strip, the histogram SRAMs 0 to 7
+(red) in pairs along the upper leg's north edge, the top's standard cells
+in grey, and the notch left for the chip's management controller. Drawn by
 `scripts/layout_picture.py --plan` from the final database.*
 
 ## Targets and results
@@ -39,7 +39,7 @@ the twelfth pass's. Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15` at 81a4632 |
+| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, -20.09 ps after the threshold-voltage stage, missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15` at 81a4632 |
 | hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12` |
 | hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on the present RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction), missed on the crossbar's stage registers, between lanes whose shift clocks come through different halves of the scan trunk and delay chains (`shift-clock-probe-15`) | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15` |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +176.5 ps (functional), +555.1 ps (shift); missed on functional setup and on hold at FF | `budgets-final-12` |
@@ -47,8 +47,8 @@ the twelfth pass's. Older rows name their own runs.
 | `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 59.6 to 61.6 ps for lanes 0, 2, 3, 5, 6 and 7 (107.0 to 111.5 ps in `budgets-final-10`), met with the receive registers balanced to the middle of the partition's range; 86.8 and 83.6 ps for lanes 1 and 4, missed (a delay chain's last stage 28 ps past the middle; ec1fc31 gives it back, `top-cts-12e`); insertion means 327.4 to 350.9 ps, the window missed by one scan lockup latch a lane (391 ps) and by lanes 1 and 4 (from 306 ps) | own `clock_report.tcl`, `budgets-final-12` |
 | partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-15` |
 | scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 48.2 to 114.5 ps early at SS, all within the limit; SRAMs 0 to 5 and 7 31 to 52 ps short of the 100 ps targets, missed; SRAMs 0 to 3 55 to 65 ps from the arrival their tree recorded (50 allowed) | own `offset_report.py`, `budgets-final-12`; `sram-targets-9` |
-| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2, the routed ECO's hold buffers among them); top 7.92% (6,560 cells, 668.9 of 8,450.1 um2) by the count of the time, which left out the routed mend's 407 delay cells (`hold_mend_N`, 41.5 um2): with them 8.41%, missed. The count takes them since 2d018fa. The fourteenth pass's top: 4.37% at global route (3,526 cells, 359.8 of 8,227.5 um2), before the routed hold repair | own `hold_buffers.tcl`, `budgets-final-12`; at 09d52fc on `lane-eco-14`; at 4c73878 on `top-grt-14` |
-| SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells, `lane-eco-14`), top 2.5% (1,519 of 60,887 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-12`; `lane-eco-14` |
+| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2, the routed ECO's hold buffers among them); top 5.54% on its final database on the present RTL (4,547 cells, 409 of them the routed mend's, 462.7 of 8,344.8 um2), while that database still misses shift-mode hold by 106 ps, which the hold repair and the mend left for lack of setup room. The twelfth pass's top read 8.41% (6,560 cells and the mend's 407, 710.4 of 8,450.1 um2), which the count of that time gave as 7.92% without the mend's cells; the count takes them since 2d018fa | own `hold_buffers.tcl`: `top-own-15` at 81a4632 on `make-signoff-15`'s final databases; `budgets-final-12` |
+| SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells), top 1.1% (683 of 59,906 cells, after the threshold-voltage stage) on the present RTL | own `slvt_share.tcl`, `top-own-15` |
 | utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.2% on its final database; top 53.2% at the start | `lane-signoff-3`, `lane-signoff-15`; `budgets-final-12` |
 | channels between partitions | at most 10 um | 8.64 um | `budgets-final-12` |
 | scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-12` |
@@ -92,14 +92,13 @@ The partition is signed off on the present RTL. The top is not.
   them for lack of functional setup room. The cause is in the top's
   shift-mode clock tree, and the remedy needs a new clock tree and every
   stage after it.
-- The top's threshold-voltage stage, final database, sign-off run and own
-  scripts on the present RTL had not run when this was written; the top's
-  hold-buffer share on a final database is known only for
-  `make-signoff-12`'s (8.41%, over the 8%).
+- The top's threshold-voltage stage took setup to -20.09 ps (195 swaps)
+  and left hold at -106.46 ps; its final database holds 5.54% of cell area
+  in hold buffers, the mend's cells counted (`top-own-15`), and 1.1% SLVT.
 - Each miss stands in `signoff/pending` with its figure: the `core_clk`
-  insertion and skew, the `rx_clk_N` insertion, the SRAM clock offsets,
-  flat timing across the hierarchy and the top's hold-buffer share, all
-  from the twelfth pass's final databases.
+  insertion and skew, the `rx_clk_N` insertion, the SRAM clock offsets and
+  flat timing across the hierarchy, from the twelfth pass's final
+  databases until the own scripts' run on the fifteenth pass's ends.
 - Not checked: the histogram's bound of two slots with clearing writes due
   (the bench reads only the ports), and the elastic buffer's last read
   after a receive reset alone (the specification's restart table), which no

@@ -77,6 +77,43 @@ and 2.58% of the partition's, both under 8%; SLVT 1.1% of the top's cells
 because the hold repair and the mend left the shift-mode hold misses
 alone, not because hold is met.
 
+The own scripts (``budgets-final-15``)
+-------------------------------------
+
+``NUM_CORES=3 scripts/budgets.sh final`` in ``make-signoff-15``, on both
+final databases with the flow's extracted parasitics
+(``budgets_final_15.txt``): 152 passed, 13 failed.
+
+- Passing: scan shift 36 of 36 chains, reset simulation 11 of 11, hold
+  buffers and SLVT as above, the floorplans and the 8.64 um channels,
+  ``rx_clk_N`` skew 57.2 to 61.1 ps for every lane (86.8 and 83.6 ps for
+  lanes 1 and 4 in ``budgets-final-12``), SRAMs 0 to 3 and 5 to 7 within
+  the 120 ps offset limit, flat functional hold at SS and FF (+21.1 and
+  +3.8 ps), flat shift hold at SS (+21.9 ps), flat setup at FF.
+- ``core_clk``: 571.7 to 707.4 ps at SS, skew 135.7 ps (276.4 ps in
+  ``budgets-final-12``), 1,018 of 11,164 registers outside 595 +/- 50 ps.
+- ``rx_clk_N`` insertion window: one scan lockup latch a lane at 390.0 to
+  395.7 ps.
+- SRAM 4's clock offset: -123.6 ps at SS, for a target of -117.7 ps.
+- Flat functional setup at SS: -24.2 ps on 401 endpoints, the receive
+  capture registers from ``phy_rx_data_N`` the worst.
+- Flat shift hold at FF: -106.4 ps on 10 endpoints, the stage registers
+  of crossbar transmit lanes 0 to 3 (``stage_status``, ``stage_side``,
+  ``stage_word[8]``), from ``fec_degraded[7]``, the watchdogs' ``locked``
+  and the register port's ``lane_map``, and one receive capture register of
+  lane 0 at -0.35 ps.
+
+The top's sign-off run
+----------------------
+
+``make signoff`` started the top's whole sign-off run at about 13:25 UTC.
+On the twelfth pass it took 6,037 s, and at this machine's pace it could
+not end within the session, so it was stopped by hand at 13:30 after
+lock, size, design, structure and bench had passed (the bench's runs 64 s
+in all). The timing checks were started alone on the same database
+(``signoff run signoff/pcs_monitor.toml --only timing -j 8 --out
+build/signoff/top_timing_15``, ``top-timing-15``).
+
 The shift-mode hold misses (``shift-clock-probe-15``)
 -----------------------------------------------------
 
@@ -85,19 +122,20 @@ estimated from placement (``shift_clock_probe_15.txt``): in shift mode
 ``scan_clk`` reaches the top's registers at FF from 746 to 1,148 ps, the
 crossbar's from 755 to 926 ps. Its worst path into the crossbar at FF
 (-46.8 ps on the estimate) runs from lane 4's ``rx_side_held`` (clock at
-711 ps, through the scan trunk's ``half1`` branch and lane 4's crossbar
-delay chain of nine stages) to transmit lane 1's ``stage_side`` (clock at
-974 ps, through the ``half0`` branch, whose repeater alone takes 114.7 ps
-against 34.5 ps on ``half1``, and lane 1's chain of seven stages). Each
-lane's crossbar chain balances that lane's scan clock, and the paths
-between lanes in the crossbar see the difference between the lanes: in
+711 ps, through the scan trunk's east half, ``half1``, and lane 4's
+crossbar delay chain of nine stages) to transmit lane 1's ``stage_side``
+(clock at 974 ps, through the west half, ``half0``, whose repeater alone
+takes 114.7 ps against 34.5 ps on ``half1``, and lane 1's chain of seven
+stages). Every flat shift-hold miss above captures in transmit lanes 0 to
+3, the lanes behind ``half0``, which runs under the L's upper leg; the
+flag register that launches the worst of them stands about 300 ps earlier
+at FF (``fec_degraded[7]``'s clock at 501.2 ps against 805.8 ps at
+transmit lane 1's ``stage_status[0]`` on the ECO stage's extraction).
+The chains were chosen at the clock tree on placement estimates. In
 functional mode the same registers share ``core_clk``'s balanced taps, so
-their functional setup leaves no room for the 100 to 200 ps of delay that
-shift-mode hold asks. The cause lies in the top's shift-mode clock tree:
-the scan trunk's two halves and the lanes' crossbar delay chains, which
-sit on the scan input of each crossbar lane's clock mux and so act in
-shift mode alone. Neither the hold repair nor the mend before the endpoint
-reaches it.
+functional setup leaves no room for the 100 ps of delay that shift-mode
+hold asks, and neither the hold repair nor the mend before the endpoint
+reaches the cause, which lies in the top's shift-mode clock tree.
 
 CI
 --
@@ -113,14 +151,16 @@ better test yet.
 Still open after this pass
 --------------------------
 
-- The top's shift-mode hold (-106.46 ps at FF) and setup (-71.95 ps) after
-  its routed ECO, and slew at three pins: a new shift-mode clock tree for
-  the crossbar, so that its lanes' stage registers share their shift
-  clock's arrival, and every stage after it.
-- The top's threshold-voltage stage, final database, sign-off run and own
-  scripts on the present RTL; its hold-buffer share on a final database.
-- ``core_clk`` insertion and skew, ``rx_clk_N`` insertion, the SRAM taps,
-  flat timing across the hierarchy: no final figure on the present RTL.
+- The top's shift-mode hold (-106.4 ps flat at FF on 10 endpoints),
+  functional setup (-24.2 ps flat at SS, -20.09 ps on the top after its
+  threshold-voltage stage) and slew at three pins after the routed ECO:
+  a shift-mode clock tree whose scan trunk halves and crossbar chains give
+  transmit lanes 0 to 3 the arrival of the registers that feed them, and
+  every stage after it.
+- The top's sign-off run on the present RTL (its timing checks running
+  alone when the session landed).
+- ``core_clk`` insertion and skew, the ``rx_clk_N`` insertion window, SRAM
+  4's offset: pending rows with this pass's figures.
 - One ``make signoff`` within five hours.
 - The three surviving mutants of the top's draw; the top bench's run time;
   the histogram's bound of two slots with clearing writes due has no check.

@@ -39,20 +39,20 @@ the twelfth pass's. Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, -20.09 ps after the threshold-voltage stage, missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15` at 81a4632 |
-| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`) | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12` |
-| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on the present RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction), missed on the crossbar's stage registers, between lanes whose shift clocks come through different halves of the scan trunk and delay chains (`shift-clock-probe-15`) | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15` |
-| flat timing across both levels | slack >= 0, SS and FF, both modes | the flat figures above, both levels' final netlists and parasitics, each copy by its path; setup at FF +176.5 ps (functional), +555.1 ps (shift); missed on functional setup and on hold at FF | `budgets-final-12` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 548.6 to 825.0 ps, mean 639.9 ps, skew 276.4 ps, missed: the crossbar's registers of lanes 0 and 7 latest, 24 ps later than before with the balance to the partitions' middle (taken back); 177.0 ps in `budgets-final-10`. At the clock tree of ec1fc31 the top's own registers span 91 ps (`top-cts-12e`, not yet routed) | own `clock_report.tcl`, `budgets-final-12`; `top-cts-12e` |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 59.6 to 61.6 ps for lanes 0, 2, 3, 5, 6 and 7 (107.0 to 111.5 ps in `budgets-final-10`), met with the receive registers balanced to the middle of the partition's range; 86.8 and 83.6 ps for lanes 1 and 4, missed (a delay chain's last stage 28 ps past the middle; ec1fc31 gives it back, `top-cts-12e`); insertion means 327.4 to 350.9 ps, the window missed by one scan lockup latch a lane (391 ps) and by lanes 1 and 4 (from 306 ps) | own `clock_report.tcl`, `budgets-final-12` |
+| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, -20.09 ps after the threshold-voltage stage; flat -24.2 ps (`budgets-final-15`), missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15`, `top-vt-15`, `budgets-final-15` at 81a4632 |
+| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`). The top on the present RTL: flat +21.1 ps (SS) and +3.8 ps (FF), met (`budgets-final-15`) | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12`; `budgets-final-15` |
+| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on the present RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction); flat -106.4 ps at FF on 10 endpoints and +21.9 ps at SS (`budgets-final-15`), missed on the stage registers of crossbar transmit lanes 0 to 3, whose shift clocks come through the scan trunk's west half (`shift-clock-probe-15`) | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15` |
+| flat timing across both levels | slack >= 0, SS and FF, both modes | on the present RTL, both levels' final netlists and extracted parasitics, each copy by its path: functional setup -24.2 ps at SS (401 endpoints, the receive capture registers from the PHY inputs), missed; shift hold -106.4 ps at FF (10 endpoints, the stage registers of crossbar transmit lanes 0 to 3), missed; functional hold +21.1 ps (SS) and +3.8 ps (FF), shift hold +21.9 ps (SS), setup at FF +192.3 ps (functional) and +539.6 ps (shift), met. The twelfth pass read -35.9 ps and -47.4 ps | `budgets-final-15` at 81a4632; `budgets-final-12` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 571.7 to 707.4 ps at SS, mean 619.0 ps, skew 135.7 ps, missed: 1,018 of 11,164 registers outside 595 +/- 50 ps, the latest the crossbar's stage registers of transmit lane 1 (707.4 ps); the partitions' registers 578.2 to 673.0 ps. The twelfth pass read 276.4 ps of skew, the tenth 177.0 ps | own `clock_report.tcl`, `budgets-final-15`; `budgets-final-12` |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 57.2 to 61.1 ps for every lane, met; insertion means 348.3 to 350.8 ps, the window of 350 +/- 40 ps missed by one scan lockup latch a lane (390.0 to 395.7 ps). The twelfth pass read 86.8 and 83.6 ps of skew for lanes 1 and 4 | own `clock_report.tcl`, `budgets-final-15`; `budgets-final-12` |
 | partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-15` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack (100 ps early) | SRAMs 48.2 to 114.5 ps early at SS, all within the limit; SRAMs 0 to 5 and 7 31 to 52 ps short of the 100 ps targets, missed; SRAMs 0 to 3 55 to 65 ps from the arrival their tree recorded (50 allowed) | own `offset_report.py`, `budgets-final-12`; `sram-targets-9` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack | SRAMs 0 to 3 and 5 to 7 from -11.4 to -82.4 ps at SS against the registers' mean, within the limit; SRAM 4 at -123.6 ps at SS (-82.0 ps at FF), missed, for a target of -117.7 ps | own `offset_report.py`, `budgets-final-15` |
 | hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2, the routed ECO's hold buffers among them); top 5.54% on its final database on the present RTL (4,547 cells, 409 of them the routed mend's, 462.7 of 8,344.8 um2), while that database still misses shift-mode hold by 106 ps, which the hold repair and the mend left for lack of setup room. The twelfth pass's top read 8.41% (6,560 cells and the mend's 407, 710.4 of 8,450.1 um2), which the count of that time gave as 7.92% without the mend's cells; the count takes them since 2d018fa | own `hold_buffers.tcl`: `top-own-15` at 81a4632 on `make-signoff-15`'s final databases; `budgets-final-12` |
 | SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells), top 1.1% (683 of 59,906 cells, after the threshold-voltage stage) on the present RTL | own `slvt_share.tcl`, `top-own-15` |
-| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.2% on its final database; top 53.2% at the start | `lane-signoff-3`, `lane-signoff-15`; `budgets-final-12` |
-| channels between partitions | at most 10 um | 8.64 um | `budgets-final-12` |
-| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-12` |
-| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-12` |
+| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.2% on its final database; top 53.3% at the start | `lane-signoff-3`, `lane-signoff-15`; `budgets-final-15` |
+| channels between partitions | at most 10 um | 8.64 um | `budgets-final-15` |
+| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-15` |
+| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-15` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top 1.09% | `lane-signoff-15`; `top-signoff-12` |
 | power | | partition 16.53 mW on the present bench's workload (`lane-signoff-15`); top 213.56 mW with its eight partitions, on the workload (`top-signoff-12`) | `lane-signoff-15`; `top-signoff-12` |
 | routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass (`lane-signoff-15`); top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass (`top-signoff-12`) | `lane-signoff-15`; `top-signoff-12` |
@@ -84,25 +84,35 @@ The partition is signed off on the present RTL. The top is not.
   (`top-route-15`, no violation) and routed ECO stage (`top-eco-15`). After
   the ECO, on its own extraction, setup reads -71.95 ps, shift-mode hold
   -106.46 ps at FF and slew 0.333 ns at three pins: the top misses slack
-  and slew on this layout before its sign-off run. The shift-mode hold
-  misses are on the crossbar's stage registers, fed from another lane's
-  crossbar registers or from the flag registers, whose shift clocks come
-  through different halves of the scan trunk and different delay chains
-  (`shift-clock-probe-15`); the hold repair and the delay-cell mend left
-  them for lack of functional setup room. The cause is in the top's
+  and slew on this layout before its sign-off run. Flat across both
+  levels (`budgets-final-15`) shift-mode hold fails at FF on 10 endpoints
+  (-106.4 ps), the stage registers of crossbar transmit lanes 0 to 3, fed
+  mostly from the flag registers (`fec_degraded`, the watchdogs' `locked`);
+  those lanes' shift clocks come through the scan trunk's west half, whose
+  repeater took 114.7 ps at FF against 34.5 ps on the east half
+  (`shift-clock-probe-15`), and the hold repair and the delay-cell mend
+  left them for lack of functional setup room. The cause is in the top's
   shift-mode clock tree, and the remedy needs a new clock tree and every
-  stage after it.
+  stage after it. Functional setup fails flat at SS by 24.2 ps (401
+  endpoints, the receive capture registers from the PHY inputs).
 - The top's threshold-voltage stage took setup to -20.09 ps (195 swaps)
   and left hold at -106.46 ps; its final database holds 5.54% of cell area
   in hold buffers, the mend's cells counted (`top-own-15`), and 1.1% SLVT.
-- Each miss stands in `signoff/pending` with its figure: the `core_clk`
-  insertion and skew, the `rx_clk_N` insertion, the SRAM clock offsets and
-  flat timing across the hierarchy, from the twelfth pass's final
-  databases until the own scripts' run on the fifteenth pass's ends.
+  The top's whole sign-off run on it could not end within the session and
+  was stopped after its first five checks passed; its timing checks were
+  started alone (`top-timing-15`) and had not ended when this landed, so
+  the top has no sign-off figure on the present RTL.
+- Each miss of the own scripts stands in `signoff/pending` with its
+  figure from the fifteenth pass's final databases (`budgets-final-15`,
+  152 passed, 13 failed): the `core_clk` insertion and skew (135.7 ps),
+  the `rx_clk_N` insertion window (one scan lockup latch a lane), SRAM 4's
+  clock offset (-123.6 ps) and flat timing across the hierarchy. Scan
+  shift (36 of 36 chains), the reset simulation (11 of 11), the hold-buffer
+  and SLVT shares, the floorplan and the channels pass.
 - Not checked: the histogram's bound of two slots with clearing writes due
   (the bench reads only the ports), and the elastic buffer's last read
   after a receive reset alone (the specification's restart table), which no
-  bench run pins. The top bench's runs take 45 to 55 s together, over the
+  bench run pins. The top bench's runs take 45 to 64 s together, over the
   40 s that the sign-off command asks for.
 - Three mutants of the top's draw survive the bench (27 of 30 caught, the
   bar is 85%) in `ci-15`: number 5 (`prefix_level`, a term of the

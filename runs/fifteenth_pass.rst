@@ -137,6 +137,25 @@ functional setup leaves no room for the 100 ps of delay that shift-mode
 hold asks, and neither the hold repair nor the mend before the endpoint
 reaches the cause, which lies in the top's shift-mode clock tree.
 
+``scripts/scan_trunk_probe.tcl`` on the final database
+(``scan-trunk-probe-15``, ``scan_trunk_probe_15.txt``) shows where: the
+trunk below the taps is symmetric (each half's repeater drives 115 um,
+each half buffer 230 um), but the half repeaters sit at x = 303.3 and
+533.1 um, placed about the lanes' pin midpoint (418.2 um), while the
+north buffer that feeds both stands in the channel at 465.3 um: 162 um
+to the west repeater and 68 um to the east one, which matches the west
+half's later arrival in ``shift-clock-probe-15``. Each lane's tap drives
+three pins, its partition's
+``scan_clk`` pin, the receive clock mux's chain about 112 um south and the
+crossbar clock mux's chain at the crossbar in the middle of the die. For
+lanes 0 and 1 that net spans 329.7 and 259.8 um (lane 0's crossbar chain
+212 um east of its tap), against 158.8 to 235.4 um for the other lanes.
+The chains were sized on these long nets' placement estimates, and the
+routed wires end later on the west lanes. A buffer of each mux chain's own
+near its mux, fed from the tap, would shorten these nets; that is a change
+to the clock-tree stage (``build_scan_trunk``) and so a new top from its
+clock tree.
+
 CI
 --
 

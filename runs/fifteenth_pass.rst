@@ -113,8 +113,8 @@ lock, size, design, structure and bench had passed (the bench's runs 64 s
 in all). The timing checks were started alone on the same database
 (``signoff run signoff/pcs_monitor.toml --only timing -j 8 --out
 build/signoff/top_timing_15``, ``top-timing-15``). The own scripts and the
-top's views (LEF, the three Liberty models, both modes' constraints, pin
-order; 10 files) ran beside, and ``make signoff`` ended at 20,119 s with
+top's views (LEF, GDS, netlist, SPEF, the three Liberty models, both
+modes' constraints and the pin list; 10 files) ran beside, and ``make signoff`` ended at 20,119 s with
 status 1 (``make_signoff_15.txt``).
 
 The shift-mode hold misses (``shift-clock-probe-15``)

@@ -117,6 +117,27 @@ top's views (LEF, GDS, netlist, SPEF, the three Liberty models, both
 modes' constraints and the pin list; 10 files) ran beside, and ``make signoff`` ended at 20,119 s with
 status 1 (``make_signoff_15.txt``).
 
+``top-timing-15`` (``top_timing_15.txt``) ended at 5,443 s: ``SIGNOFF FAIL
+pcs_monitor``, 6 passed, slack and electrical failed (the other checks not
+run).
+
+- slack: setup -19.8 ps at SS in functional mode (401 of 19,515
+  endpoints, ``phy_rx_data_0[50]`` into lane 0's receive capture register
+  the worst); shift-mode hold -1.6 ps at SS (1 endpoint), -59.9 ps at TT
+  (24) and -106.5 ps at FF (486 of 19,445, ``fec_degraded[7]`` into
+  transmit lane 1's ``stage_status[0]`` the worst). Functional hold
+  +21.1, +10.9 and +3.8 ps at SS, TT and FF.
+- electrical: slew 0.333 ns at 3 pins at SS in both modes
+  (``place15422/Y``, ``input852/Y``), 0.32 ns allowed.
+- Passing: clocks, 37 of 37 items (the flag registers' port skew 36.6 ps
+  at SS against 47.05 ps, 56.5 ps in ``top-signoff-12``; clock slew at most
+  33.1 ps), corners, parasitics, SDC, constrained and exceptions.
+
+Sign-off counts 486 shift-hold misses at FF where the flat own script
+counts 10: sign-off times the top against the partitions' Liberty models
+with their hold checks and the partition pins' derates, the own script
+across the flattened netlists.
+
 The shift-mode hold misses (``shift-clock-probe-15``)
 -----------------------------------------------------
 
@@ -179,8 +200,8 @@ Still open after this pass
   a shift-mode clock tree whose scan trunk halves and crossbar chains give
   transmit lanes 0 to 3 the arrival of the registers that feed them, and
   every stage after it.
-- The top's sign-off run on the present RTL (its timing checks running
-  alone when the session landed).
+- The top's whole sign-off run on the present RTL; its timing checks fail
+  as above (``top-timing-15``).
 - ``core_clk`` insertion and skew, the ``rx_clk_N`` insertion window, SRAM
   4's offset: pending rows with this pass's figures.
 - One ``make signoff`` within five hours.

@@ -39,9 +39,9 @@ the twelfth pass's. Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, -20.09 ps after the threshold-voltage stage; flat -24.2 ps (`budgets-final-15`), missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15`, `top-vt-15`, `budgets-final-15` at 81a4632 |
-| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`). The top on the present RTL: flat +21.1 ps (SS) and +3.8 ps (FF), met (`budgets-final-15`) | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12`; `budgets-final-15` |
-| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on the present RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction); flat -106.4 ps at FF on 10 endpoints and +21.9 ps at SS (`budgets-final-15`), missed on the stage registers of crossbar transmit lanes 0 to 3, whose shift clocks come through the scan trunk's west half (`shift-clock-probe-15`) | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15` |
+| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-15`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on the present RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, -20.09 ps after the threshold-voltage stage; sign-off's timing checks -19.8 ps (401 endpoints, the receive capture registers from `phy_rx_data_N`, `top-timing-15`); flat -24.2 ps (`budgets-final-15`), missed | `lane-signoff-15`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15`, `top-vt-15`, `top-timing-15`, `budgets-final-15` at 81a4632 |
+| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`). The top on the present RTL: flat +21.1 ps (SS) and +3.8 ps (FF), met (`budgets-final-15`). Sign-off's timing checks on it: +21.1 ps (SS), +10.9 ps (TT), +3.8 ps (FF), met | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12`; `budgets-final-15`; `top-timing-15` |
+| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on the present RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction); sign-off's timing checks -1.6 ps (SS, 1 endpoint), -59.9 ps (TT, 24) and -106.5 ps (FF, 486 endpoints, `top-timing-15`); flat -106.4 ps at FF on 10 endpoints and +21.9 ps at SS (`budgets-final-15`), missed on the stage registers of crossbar transmit lanes 0 to 3, whose shift clocks come through the scan trunk's west half (`shift-clock-probe-15`) | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15` |
 | flat timing across both levels | slack >= 0, SS and FF, both modes | on the present RTL, both levels' final netlists and extracted parasitics, each copy by its path: functional setup -24.2 ps at SS (401 endpoints, the receive capture registers from the PHY inputs), missed; shift hold -106.4 ps at FF (10 endpoints, the stage registers of crossbar transmit lanes 0 to 3), missed; functional hold +21.1 ps (SS) and +3.8 ps (FF), shift hold +21.9 ps (SS), setup at FF +192.3 ps (functional) and +539.6 ps (shift), met. The twelfth pass read -35.9 ps and -47.4 ps | `budgets-final-15` at 81a4632; `budgets-final-12` |
 | `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 571.7 to 707.4 ps at SS, mean 619.0 ps, skew 135.7 ps, missed: 1,018 of 11,164 registers outside 595 +/- 50 ps, the latest the crossbar's stage registers of transmit lane 1 (707.4 ps); the partitions' registers 578.2 to 673.0 ps. The twelfth pass read 276.4 ps of skew, the tenth 177.0 ps | own `clock_report.tcl`, `budgets-final-15`; `budgets-final-12` |
 | `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 57.2 to 61.1 ps for every lane, met; insertion means 348.3 to 350.8 ps, the window of 350 +/- 40 ps missed by one scan lockup latch a lane (390.0 to 395.7 ps). The twelfth pass read 86.8 and 83.6 ps of skew for lanes 1 and 4 | own `clock_report.tcl`, `budgets-final-15`; `budgets-final-12` |
@@ -56,13 +56,13 @@ the twelfth pass's. Older rows name their own runs.
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top 1.09% | `lane-signoff-15`; `top-signoff-12` |
 | power | | partition 16.53 mW on the present bench's workload (`lane-signoff-15`); top 213.56 mW with its eight partitions, on the workload (`top-signoff-12`) | `lane-signoff-15`; `top-signoff-12` |
 | routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass (`lane-signoff-15`); top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass (`top-signoff-12`) | `lane-signoff-15`; `top-signoff-12` |
-| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too (`lane-signoff-15`); the thirteenth pass's layout failed both (0.336 ns of slew against 0.32 ns, 77.5 ps of clock slew against 60 ps, `lane-signoff-13`), mended by leaf clock clusters of 8 and a slew margin at global route (e5f96e3). Top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (a hold buffer, repaired again after the hold repair since 12071e4); the clocks check fails 2 of 37 items (the flag registers' port skew, balanced in the ECO stage since d950e79) | `lane-signoff-15`, `lane-signoff-13`; `top-signoff-12` |
+| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too (`lane-signoff-15`); the thirteenth pass's layout failed both (0.336 ns of slew against 0.32 ns, 77.5 ps of clock slew against 60 ps, `lane-signoff-13`), mended by leaf clock clusters of 8 and a slew margin at global route (e5f96e3). Top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (a hold buffer, repaired again after the hold repair since 12071e4); the clocks check fails 2 of 37 items (the flag registers' port skew, balanced in the ECO stage since d950e79). On the present RTL (`top-timing-15`): slew 0.333 ns at 3 pins at SS (`place15422/Y`, `input852/Y`), missed; the clocks check passes, 37 of 37 items (the flag registers' port skew 36.6 ps against 47.05 ps, clock slew at most 33.1 ps) | `lane-signoff-15`, `lane-signoff-13`; `top-signoff-12`; `top-timing-15` |
 | planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis (54ea86b); top 47,486 from synthesis (f244193; 45,570 before) | `lane-signoff-15`; `top-synth-13` |
 | line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-15`; `top-signoff-12`; `ci-14` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100% (`lane-signoff-15`); top 99.87% and 99.05% on the present bench and RTL (`ci-14`) | `lane-signoff-15`; `ci-14` at 5fb08f2 |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20 (`lane-signoff-15`); top 27 of 30 and 20 of 20 on the present bench and RTL (`ci-14`) | `lane-signoff-15`; `ci-14` at 5fb08f2 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL, 27 checks (`lane-signoff-15`). Top: SIGNOFF FAIL in `top-signoff-12`, 26 checks pass; slack (setup -35.4 ps, hold -2.0 ps functional and -47.7 ps shift at FF), clocks (port skew of the flag registers, 56.5 ps against 47.05 ps) and electrical (slew up to 0.407 ns against 0.32 ns) fail; no sign-off run on the mended RTL. Closest earlier: `top-signoff-10`, every check but its own stale pending row. The top is not signed off on the present RTL | `lane-signoff-15` at 81a4632; `top-signoff-12` at 36d26ac; `top-signoff-10` at b5e634b |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL, 27 checks (`lane-signoff-15`). Top on the present RTL: the whole run could not end within the session; its timing checks alone (`top-timing-15`) give SIGNOFF FAIL on slack (setup -19.8 ps, shift hold -106.5 ps at FF) and electrical (slew 0.333 ns at 3 pins), with clocks, corners, parasitics, SDC, constrained and exceptions passing; lock, size, design, structure and bench passed in the stopped whole run. The last whole top run, `top-signoff-12` on the RTL before f244193: SIGNOFF FAIL, 26 checks pass. The top is not signed off | `lane-signoff-15` at 81a4632; `top-timing-15` at 81a4632; `top-signoff-12` at 36d26ac |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -99,9 +99,12 @@ The partition is signed off on the present RTL. The top is not.
   and left hold at -106.46 ps; its final database holds 5.54% of cell area
   in hold buffers, the mend's cells counted (`top-own-15`), and 1.1% SLVT.
   The top's whole sign-off run on it could not end within the session and
-  was stopped after its first five checks passed; its timing checks were
-  started alone (`top-timing-15`) and had not ended when this landed, so
-  the top has no sign-off figure on the present RTL.
+  was stopped after its first five checks passed (lock, size, design,
+  structure, bench); its timing checks, run alone (`top-timing-15`), fail
+  slack (setup -19.8 ps at SS on 401 endpoints, shift hold -106.5 ps at FF
+  on 486) and electrical (slew 0.333 ns at 3 pins), and pass clocks (37 of
+  37: the flag registers' port skew is within its limit on this layout),
+  corners, parasitics, SDC, constrained and exceptions.
 - Each miss of the own scripts stands in `signoff/pending` with its
   figure from the fifteenth pass's final databases (`budgets-final-15`,
   152 passed, 13 failed): the `core_clk` insertion and skew (135.7 ps),

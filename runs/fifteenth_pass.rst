@@ -134,9 +134,10 @@ run).
   33.1 ps), corners, parasitics, SDC, constrained and exceptions.
 
 Sign-off counts 486 shift-hold misses at FF where the flat own script
-counts 10: sign-off times the top against the partitions' Liberty models
-with their hold checks and the partition pins' derates, the own script
-across the flattened netlists.
+counts 10, with the same worst path: sign-off times the top against the
+partitions' Liberty models on its own extraction, the own script across
+the flattened netlists on the flow's SPEF. Which endpoints make the
+difference was not probed.
 
 The shift-mode hold misses (``shift-clock-probe-15``)
 -----------------------------------------------------

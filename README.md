@@ -33,9 +33,11 @@ middle of the partition's register range, which b24347b takes back, so
 its setup and hold figures are worse than the tenth pass's, given beside
 them (`top-signoff-10` at b5e634b on `top-route-8`). The top on the
 present RTL (`make-signoff-15` at 81a4632, on the fourteenth pass's clock
-tree and global route) has been routed and through its routed ECO stage
-(`top-route-15`, `top-eco-15`); its figures from those stages stand beside
-the twelfth pass's. Older rows name their own runs.
+tree and global route) is built to its final database (`top-route-15`,
+`top-eco-15`, `top-vt-15`), with the own scripts (`budgets-final-15`,
+`top-own-15`) and the sign-off command's timing checks (`top-timing-15`)
+on it; where a row has both, the present RTL's figures stand beside the
+twelfth pass's. Older rows name their own runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -133,7 +133,11 @@ proc add_clock_stage {loads name} {
   global clock_delay_buffer
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
+  # a stage given back frees its name, and the count of cells can fall on it again
   set index [llength [$block getInsts]]
+  while {[$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_${index}_out] ne "NULL"} {
+    incr index
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] ${name}_$index]
   set output [odb::dbNet_create $block ${name}_${index}_out]
   $output setSigType CLOCK
@@ -626,15 +630,22 @@ proc connect_sram_clocks {offsets reach} {
 # and crossbar muxes hang on the tap of its partition's pin, so that the
 # registers either side of the partition's ports share their clock path up
 # to that buffer in shift mode too.
+# The strip tree starts from a centre buffer midway between the partition
+# pins of lanes 3 and 4, so that both halves have the same stages and wire
+# lengths. Fed straight from the channel, 47 um east of that point, the west
+# half's repeater stood 162 um from its driver against 68 um for the east
+# half's, and lanes 0 to 3 took scan_clk up to 80 ps later at FF
+# (scan-trunk-probe-15).
 proc strip_tree {prefix root y sinks} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set taps {}
   set xs [lmap sink $sinks {lassign [$sink getAvgXY] found x sy; expr {double($x) / $micron}}]
   set root_x [expr {([lindex $xs 3] + [lindex $xs 4]) / 2}]
+  set centre [new_clock_buffer ${prefix}_centre $root_x $y $root]
   foreach half {0 1} {
     set members [lrange $xs [expr {4 * $half}] [expr {4 * $half + 3}]]
     set half_x [expr {([lindex $members 1] + [lindex $members 2]) / 2}]
-    set net [new_clock_buffer ${prefix}_half${half}_repeat [expr {($root_x + $half_x) / 2}] $y $root]
+    set net [new_clock_buffer ${prefix}_half${half}_repeat [expr {($root_x + $half_x) / 2}] $y $centre]
     set half_net [new_clock_buffer ${prefix}_half$half $half_x $y $net]
     foreach pair {0 1} {
       set first [expr {4 * $half + 2 * $pair}]
@@ -702,13 +713,22 @@ proc build_scan_trunk {} {
   foreach pin $mux_pins {
     $pin connect $muxes
   }
+
+  # a buffer of its own for each mux
+  # A lane's receive and crossbar muxes stand 110 to 210 um from its tap.
+  # On that tap's net they took lane 0's tap net to 330 um against 160 to
+  # 240 um for the others, and its partition pin later than the rest.
+  set lane 0
   foreach tap [strip_tree scan_trunk_lane $north $north_y $lane_pins] rx $rx_pins crossbar $crossbar_pins {
-    $rx connect $tap
-    $crossbar connect $tap
+    lassign [[lindex $lane_pins $lane] getAvgXY] found pin_x pin_y
+    set tap_x [expr {double($pin_x) / $micron}]
+    $rx connect [new_clock_buffer scan_trunk_lane_rx$lane $tap_x [expr {$north_y + 2.0}] $tap]
+    $crossbar connect [new_clock_buffer scan_trunk_lane_crossbar$lane $tap_x [expr {$north_y + 4.0}] $tap]
+    incr lane
   }
   global_connect
   estimate_parasitics -placement
-  utl::info FLW 50 "scan_clk tree: [expr {$index + 19}] buffers to [llength $sinks] pins"
+  utl::info FLW 50 "scan_clk tree: [expr {$index + 36}] buffers to [llength $sinks] pins"
 }
 
 # scan_clk balance

@@ -139,6 +139,73 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 79 "threshold-voltage swaps on the routed top: $total"
 
+# slew by flavour
+# The ECO stage's repair_design works on global-route estimates, and the
+# routed wires can end over the limit: on make-signoff-15 three nets of
+# 217 to 242 um along the partitions' north edges read up to 333 ps of slew
+# at SS against 320 ps (vt-swap-15, and sign-off alike). Their drivers take
+# a faster flavour here, under the same hold floor, with 5% of each pin's
+# limit in hand. The pins come from the timer's list of slew checks, worst
+# first, which covers pins with a library limit.
+set slew_share 0.95
+set slew_count 2000
+proc slew_pins {file share count} {
+  report_check_types -max_slew -max_count $count > $file
+  set channel [open $file]
+  set rows 0
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]} continue
+    incr rows
+    if {$slew > $share * $limit} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  file delete $file
+  if {$rows && [llength $pins] == $rows} {
+    utl::error FLW 103 "all $rows listed pins are over [expr {100 * $share}]% of their slew limit; the list may be cut short"
+  }
+  return [lsort -unique $pins]
+}
+set slew_report ${base}_slew.rpt
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set drivers {}
+  foreach name [slew_pins $slew_report $slew_share $slew_count] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set swapped 0
+  dict for {name pin} $drivers {
+    set dbinst [sta::sta_to_db_inst [$pin instance]]
+    if {$dbinst eq "NULL" || [dict exists $clock_cells [$dbinst getName]]} continue
+    if {[$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock]} continue
+    if {[string match TIE* [[$dbinst getMaster] getName]]} continue
+    set old [$dbinst getMaster]
+    set new [faster [$old getName]]
+    if {$new eq ""} continue
+    $dbinst swapMaster $new
+    set hold INF
+    foreach cell_pin [get_pins -of_objects [$pin instance]] {
+      set slack [get_property $cell_pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$hold ne "INF" && $hold < $hold_floor} {
+      $dbinst swapMaster $old
+      continue
+    }
+    incr swapped
+  }
+  utl::info FLW 101 "slew round $round: [dict size $drivers] drivers of pins over [expr {100 * $slew_share}]% of their limit, $swapped to a faster flavour"
+  incr slew_swaps $swapped
+  if {!$swapped} break
+}
+utl::info FLW 102 "slew swaps: $slew_swaps, [llength [slew_pins $slew_report $slew_share $slew_count]] pins over [expr {100 * $slew_share}]% of their limit left"
+
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)
 

@@ -1,8 +1,7 @@
 # Places and pin spans of the top's scan_clk trunk buffers from its north
-# end to the lane taps, and the loads of
-# each lane's tap (the partition's scan_clk pin and the scan inputs of the
-# lane's receive and crossbar clock muxes' delay chains), for the run
-# records. Spans are half perimeters of the pins' box, in um.
+# end to the lane taps, and the loads of each lane's tap and of the buffers
+# that feed the lane's receive and crossbar clock muxes, where the tree has
+# them, for the run records. Spans are half perimeters of the pins' box, in um.
 # usage: ODB=DATABASE openroad -no_init -exit scripts/scan_trunk_probe.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -19,10 +18,14 @@ proc hp {net micron} {
   }
   expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}
 }
-foreach name {scan_trunk_north scan_trunk_muxes scan_trunk_lane_half0_repeat scan_trunk_lane_half1_repeat
-  scan_trunk_lane_half0 scan_trunk_lane_half1 scan_trunk_lane_pair0 scan_trunk_lane_pair2 scan_trunk_lane_pair4
-  scan_trunk_lane_pair6 scan_trunk_lane_tap0 scan_trunk_lane_tap1 scan_trunk_lane_tap2 scan_trunk_lane_tap3
-  scan_trunk_lane_tap4 scan_trunk_lane_tap5 scan_trunk_lane_tap6 scan_trunk_lane_tap7} {
+set names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_trunk_(north|muxes|lane_\w+)$} [$inst getName]]} {
+    lappend names [$inst getName]
+  }
+}
+if {[llength $names] < 18} { error "[llength $names] scan_clk trunk buffers north of the channel in $::env(ODB), 18 or more expected" }
+foreach name [lsort -dictionary $names] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "no cell $name in $::env(ODB)" }
   lassign [$inst getOrigin] x y
@@ -34,7 +37,7 @@ foreach name {scan_trunk_north scan_trunk_muxes scan_trunk_lane_half0_repeat sca
   puts [format "%-32s at (%.1f, %.1f) master %s; in %s %.1f um; out %s %d pins %.1f um" $name [expr {$x/double($micron)}] [expr {$y/double($micron)}] [[$inst getMaster] getName] [$in getName] $wi [$out getName] [expr {$loads-1}] $wl]
 }
 
-foreach name {scan_trunk_lane_tap0 scan_trunk_lane_tap1 scan_trunk_lane_tap2 scan_trunk_lane_tap3 scan_trunk_lane_tap4 scan_trunk_lane_tap5 scan_trunk_lane_tap6 scan_trunk_lane_tap7} {
+foreach name [lsearch -all -inline -regexp [lsort -dictionary $names] {_(tap|rx|crossbar)[0-7]$}] {
   set net [[[$block findInst $name] findITerm Y] getNet]
   set line "$name loads:"
   foreach it [$net getITerms] {

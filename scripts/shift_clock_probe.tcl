@@ -12,6 +12,8 @@ free_scan_controls
 set repair_modes {func shift}
 read_repair_modes
 source $kit/setRC.tcl
+# clock wires as the clock-tree stage estimates them
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 sta::set_cmd_scene ss_shift
 puts "chosen references: [array names ::clock_arrival::chosen]"
@@ -29,9 +31,45 @@ foreach key [lsort [dict keys $groups]] {
   set v [dict get $groups $key]
   puts [format "%-22s %5d  min %5.0f max %5.0f mean %5.0f" $key [llength $v] [tcl::mathfunc::min {*}$v] [tcl::mathfunc::max {*}$v] [expr {[tcl::mathop::+ {*}$v]/[llength $v]}]]
 }
-foreach lane {0 3 7} {
+foreach lane {0 1 2 3 4 5 6 7} {
   set a [::clock_arrival::at_vertex [lindex [[get_pins u_lane$lane/scan_clk] vertices] 0] rise]
   puts "u_lane$lane/scan_clk pin arrival: $a"
+}
+
+# each lane's crossbar and receive capture registers, behind their muxes
+proc mux_sinks {driver} {
+  set found {}
+  foreach load [[$driver getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "CLK"} {
+      lappend found [$inst getName]/CLK
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[mux_sinks [$inst findITerm Y]]
+    }
+  }
+  return $found
+}
+set block [ord::get_db_block]
+foreach {unit pattern} {crossbar {crossbar_lane\[%d\].u_clock_mux/u_mux} rx_capture {receive\[%d\].u_rx_clock_mux/u_mux}} {
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set mux [$block findInst [format $pattern $lane]]
+    foreach corner {ss_shift ff_shift} {
+      set times {}
+      foreach pin [mux_sinks [$mux findITerm Y]] {
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        if {[dict exists $arrivals scan_clk $corner]} {
+          lappend times [expr {[dict get $arrivals scan_clk $corner] * 1e12}]
+        }
+      }
+      if {![llength $times]} {
+        puts "$unit lane $lane $corner: no scan_clk arrival found"
+        continue
+      }
+      puts [format "%-10s lane %d %-8s %5d  min %5.0f max %5.0f mean %5.0f" $unit $lane $corner [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+  }
 }
 foreach name [array names ::clock_arrival::chosen] { puts "reference $name" }
 report_checks -path_delay min -scenes {ff_shift} -through [get_pins {receive[0].u_rx_capture/data_out[0]$_DFF_P_/D}] -format full_clock_expanded -digits 1

@@ -71,13 +71,31 @@ module csr_port (
   assign core_address = csr_addr[11] || (csr_addr[11:3] == 9'd0) || (lane_block && !csr_addr[3] && (csr_addr[2:1] != 2'd0));
   assign lane_index = csr_addr[6:4];
 
+  // settling after a reset
+  // A request issued in the edges before a short register reset reaches the
+  // port can be answered after the port's reset has ended. The port serves
+  // nothing for four edges after its reset, by which time that response has
+  // passed its receiver and is dropped.
+  reg  [3:0]   settle;
+  wire         serving;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 4'd0;
+    end else begin
+      settle <= {settle[2:0], 1'b1};
+    end
+  end
+
+  assign serving = (state == IDLE) && settle[3];
+
   // marker settings and their loads
   genvar lane;
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : lane_settings
       reg  [15:0] spacing;
       reg  [3:0]  misses;
-      wire        selected = (state == IDLE) && csr_req && csr_write && core_ready_seen && local_address && (lane_index == lane);
+      wire        selected = serving && csr_req && csr_write && core_ready_seen && local_address && (lane_index == lane);
       wire        spacing_clock;
       wire        misses_clock;
 
@@ -141,9 +159,9 @@ module csr_port (
   wire        request_clock;
   wire        answer_clock;
 
-  assign refuse = ((state == IDLE) && csr_req && (!core_ready_seen || !(local_address || core_address))) || ((state == WAIT) && !core_ready_seen);
-  assign serve_local = (state == IDLE) && csr_req && core_ready_seen && local_address;
-  assign issue = (state == IDLE) && csr_req && core_ready_seen && core_address;
+  assign refuse = (serving && csr_req && (!core_ready_seen || !(local_address || core_address))) || ((state == WAIT) && !core_ready_seen);
+  assign serve_local = serving && csr_req && core_ready_seen && local_address;
+  assign issue = serving && csr_req && core_ready_seen && core_address;
   assign response_seen_edge = (state == WAIT) && core_ready_seen && (response_seen != response_last);
   assign answer = refuse || serve_local || response_seen_edge;
 

@@ -120,12 +120,19 @@ The partition is signed off on the present RTL. The top is not.
   bench run pins. The top bench's runs take 45 to 64 s together, over the
   40 s that the sign-off command asks for.
 - Three mutants of the top's draw survive the bench (27 of 30 caught, the
-  bar is 85%) in `ci-15`: number 5 (`prefix_level`, a term of the
-  increment's prefix at its 64-bit level stuck at 1 in lane 4's histogram
-  engine), 7 (`csr_block`, the `busy` value under `!register_side_active`
-  stuck at 0) and 27 (`result_sync`, the reset that clears lane 4's
-  `dst_valid` stuck inactive). No better test has been written for them
-  yet.
+  bar is 85%), and no run of the bench can catch them
+  (`runs/surviving_mutants.rst`). Numbers 7 (`csr_block`, the `busy` flag
+  held at 0) and 27 (`result_sync`, lane 4's `dst_valid` without its
+  reset) change no output at the top's ports under any legal input.
+  Number 5 (`prefix_level`, the carry into bit 39 of lane 4's histogram
+  incrementer) shows only after 4,294,901,761 results in one counter.
+- The register port answers each request from the previous request's
+  response after a register reset of one `reg_clk` edge that meets a
+  request raised in the cycle after `reg_rst_n` rises, as long as the
+  requester raises each request in the cycle after `csr_ack` falls
+  (`port-probe`). A histogram read can then return the data of the read
+  before it. The bench has no check of this, since the check fails on the
+  present RTL.
 - `make signoff` from an empty build folder took 5 h 22 min
   (`make-signoff-12`), over the five hours. On the machine of the
   thirteenth to fifteenth passes the top's detailed route alone took

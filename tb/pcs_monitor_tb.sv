@@ -3677,19 +3677,24 @@ module pcs_monitor_tb;
     return $rtoi((ack_time - 1.0 - taking_edge(request_time, port_free)) / REG_PERIOD + 0.5);
   endfunction
 
-  function automatic void check_answer(int address, string when, int data, bit refused, int expected,
-                                       realtime request_time, realtime ack_time, realtime port_free);
+  function automatic void check_answer_edges(int address, string when, bit refused, realtime request_time,
+                                             realtime ack_time, realtime port_free);
     realtime taken;
     int edges;
     if (!refused)
       request_toggle_model = !request_toggle_model;
-    if (refused || data != expected)
-      fail($sformatf("a read of %03h %s gave %08h, refused %b, expected %08h", address, when, data, refused, expected));
     taken = taking_edge(request_time, port_free);
     edges = answer_edges(request_time, ack_time, port_free);
     if (edges < reference_edges[core_quarter(taken)])
       fail($sformatf("a read of %03h %s was answered %0d reg_clk edges after the port could take it, %0d outside a reset at that core_clk phase",
                      address, when, edges, reference_edges[core_quarter(taken)]));
+  endfunction
+
+  function automatic void check_answer(int address, string when, int data, bit refused, int expected,
+                                       realtime request_time, realtime ack_time, realtime port_free);
+    if (refused || data != expected)
+      fail($sformatf("a read of %03h %s gave %08h, refused %b, expected %08h", address, when, data, refused, expected));
+    check_answer_edges(address, when, refused, request_time, ack_time, port_free);
   endfunction
 
   task automatic timed_read(int address, int expected, realtime port_free, string when);
@@ -3807,6 +3812,143 @@ module pcs_monitor_tb;
     check_short_register_resets();
   endtask
 
+  // A register reset whose port input is low at exactly one rising reg_clk edge, with a read raised before the
+  // next edge. The port can issue that read before its own reset acts, and the core side can answer the issue
+  // after it, so the answer must be dropped and the read served again (the specification, sections Register
+  // port and Resets). Each read after it is raised in the cycle after csr_ack falls, as the interface document
+  // allows (section Register protocol), and must carry its own data no sooner than a read outside a reset.
+  localparam int EDGE_REQUEST_STEPS = 12;
+  localparam int PORT_SETTLE_EDGES = 4;
+  int hist_reads_behind = 0;
+
+  // A histogram read reaches its engine at the fourth core_clk edge after the reg_clk edge that takes it, and
+  // starts at the next edge unless an update is in the pipeline. An update whose result arrived one or two edges
+  // after that reg_clk edge still is, so a read of its lane and bin waits behind it. This only aims the reads, and
+  // no check rests on it.
+  function automatic bit update_ahead(realtime taken, output int lane, output int bin);
+    longint lead;
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++)
+      for (int index = results[other] - 1; index >= 0 && index >= results[other] - 2; index--) begin
+        lead = arrival_cycle(other, index) - core_edge_after(taken);
+        if (result_length[other][index] == 0 || lead < 1 || lead > 2)
+          continue;
+        lane = other;
+        bin = result_length[other][index] > CORRECTABLE ? 0 : result_length[other][index];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic hist_read_behind(int lane, int bin, string when);
+    int data;
+    int low;
+    int high;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    csr_access(0, hist_address(lane, 0, bin), 0, data, refused, request_time, ack_time);
+    result_bounds(lane, request_time, ack_time, low, high, bin);
+    hist_reads++;
+    hist_reads_behind++;
+    if (low != high)
+      hist_races++;
+    if (refused || data < low || data > high)
+      fail($sformatf("lane %0d bin %0d read %s gave %0d, refused %b, expected %0d to %0d", lane, bin, when, data, refused,
+                     low, high));
+    check_answer_edges(hist_address(lane, 0, bin), when, refused, request_time, ack_time, 0);
+  endtask
+
+  // A pulse that is missed leaves the request toggle and the settings as they were, and either outcome is
+  // allowed. Lane 0's LOCK_MISSES, written to 4 before the pulse, shows which one it was.
+  task automatic edge_request_reset(int parity, int phase);
+    realtime first_low;
+    int lane;
+    int bin;
+    int data;
+    bit refused;
+    realtime request_time;
+    realtime ack_time;
+    string when;
+    write_register(lane_register(LOCK_MISSES, 0), 4);
+    if (request_toggle_model != parity)
+      timed_read(WATCHDOG, 700, 0, "before a one-edge register reset");
+    do begin
+      @(posedge reg_clk);
+      first_low = $realtime + REG_PERIOD;
+    end while (core_quarter(first_low) != phase || near_core_edge(first_low));
+    #2;
+    reg_rst_n = 0;
+    @(posedge reg_clk);
+    #2;
+    reg_rst_n = 1;
+    #1;
+    raise_at_once = 1;
+    request_toggle_model = 0;
+    when = $sformatf("after a one-edge register reset (toggle %0d, phase %0d)", parity, phase);
+    timed_read(WATCHDOG, 700, 0, {"raised just ", when});
+
+    // back to back, with a histogram read wherever one would meet an update
+    /* verilator unroll_disable */
+    for (int step = 0; step < EDGE_REQUEST_STEPS; step++) begin
+      if (update_ahead(reg_edge_after($realtime), lane, bin))
+        hist_read_behind(lane, bin, when);
+      else if (step % 2 == 0)
+        timed_read(ID, 'h50434D31, 0, when);
+      else
+        timed_read(WATCHDOG, 700, 0, when);
+    end
+
+    // after a pause, no answer is left over
+    reg_cycles(8);
+    timed_read(LANE_MAP, IDENTITY_MAP, 0, when);
+    csr_access(0, lane_register(LOCK_MISSES, 0), 0, data, refused, request_time, ack_time);
+    if (refused || (data != 3 && data != 4))
+      fail($sformatf("LOCK_MISSES of lane 0 reads %0d %s, refused %b, expected 3 or 4", data, when, refused));
+    $display("one-edge register reset (toggle %0d, phase %0d) %s", parity, phase, data == 3 ? "took effect" : "was missed");
+  endtask
+
+  task automatic check_edge_requests();
+
+    // the settings return to their defaults, and the lanes' marker handling is left open
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++) begin
+      settings_reloading[lane] = 1;
+      lock_uncertain_until[lane] = 1.0e9;
+      source_disrupt_until[lane] = 1.0e9;
+    end
+    write_register(WATCHDOG, 700);
+
+    // a reset of five edges returns the request toggle to 0, and the port serves again seven edges after it
+    @(posedge reg_clk);
+    #2;
+    reg_rst_n = 0;
+    reg_cycles(5);
+    #2;
+    reg_rst_n = 1;
+    reg_cycles(PORT_RELEASE_EDGES + PORT_SETTLE_EDGES + 1);
+    request_toggle_model = 0;
+    measure_reference_reads();
+    edge_request_reset(0, 1);
+    edge_request_reset(1, 3);
+    $display("%0d histogram reads after one-edge register resets met an update", hist_reads_behind);
+    if (hist_reads_behind == 0)
+      fail("no histogram read after a one-edge register reset met an update");
+
+    // receive clocks stop for the closing reads
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      stop_measuring(lane);
+    rx_running = 0;
+  endtask
+
+  task automatic run_reg_reset_edge_request();
+    error_plan = 5;
+    bring_up(2);
+    start_lanes();
+    check_edge_requests();
+  endtask
+
   // A receive reset whose port input is low at exactly edges rising rx_clk edges, with the lane's result toggle at 1
   // and no result in flight: its last result has crossed and the next codeword has not ended. The toggle moves at
   // every result and returns to 0 in a reset of two edges or more (the specification, section Resets). The lane
@@ -3910,6 +4052,8 @@ module pcs_monitor_tb;
       "reg_reset": begin
         run_reg_reset();
         check_short_register_resets();
+        part_name = "reg_reset_edge_request";
+        run_reg_reset_edge_request();
       end
       "rx_clk_stop": run_rx_clk_stop();
       "ser": run_ser();
@@ -3935,6 +4079,7 @@ module pcs_monitor_tb;
       "rx_reset_marker": run_rx_reset_marker();
       "settings_power_up": run_settings_power_up();
       "reg_reset_short": run_reg_reset_short();
+      "reg_reset_edge_request": run_reg_reset_edge_request();
       "rx_reset_short": run_rx_reset_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -275,9 +275,9 @@ Where requests meet
      - Answered with ``csr_error`` while the register side sees the core in
        reset or clearing. The first request after that is served normally.
    * - a register request during or just after a register reset
-     - Held off while ``reg_rst_n`` is low and for three ``reg_clk`` cycles
-       after it rises (the synchronizer's two and the register port's reset
-       stage), then served.
+     - Held off while ``reg_rst_n`` is low and for seven ``reg_clk`` cycles
+       after it rises (the synchronizer's two, the register port's reset
+       stage and the port's four after its reset), then served.
    * - a register request during a lane's receive reset
      - Served. A marker setting written then is loaded when the lane leaves
        reset.

@@ -3649,10 +3649,11 @@ module pcs_monitor_tb;
   endtask
 
   // Reads in and just after a short register reset are timed against the same read outside any reset, at the same
-  // core_clk phase. The port takes a request at the first reg_clk edge that finds csr_req high with the port out of
-  // reset, which is the third edge after the first one that samples reg_rst_n high (the specification, section
-  // Resets), and no answer can come sooner after that edge than it does outside a reset.
+  // core_clk phase. The port leaves its reset at the third edge after the first one that samples reg_rst_n high and
+  // takes a request from the fourth edge after that (the specification, sections Register port and Resets), and no
+  // answer can come sooner after that edge than it does outside a reset.
   localparam int PORT_RELEASE_EDGES = 3;
+  localparam int PORT_SETTLE_EDGES = 4;
   int reference_edges [4];
 
   // the request toggle as the port's accesses move it: a register reset returns it to 0
@@ -3763,7 +3764,7 @@ module pcs_monitor_tb;
       end
     join
     request_toggle_model = 0;
-    port_free = released + PORT_RELEASE_EDGES * REG_PERIOD;
+    port_free = released + (PORT_RELEASE_EDGES + PORT_SETTLE_EDGES) * REG_PERIOD;
     if (kind == 1)
       when = "during";
     else
@@ -3794,7 +3795,7 @@ module pcs_monitor_tb;
     reg_cycles(5);
     #2;
     reg_rst_n = 1;
-    reg_cycles(4);
+    reg_cycles(PORT_RELEASE_EDGES + PORT_SETTLE_EDGES + 1);
     request_toggle_model = 0;
     measure_reference_reads();
     /* verilator unroll_disable */
@@ -3818,7 +3819,6 @@ module pcs_monitor_tb;
   // port and Resets). Each read after it is raised in the cycle after csr_ack falls, as the interface document
   // allows (section Register protocol), and must carry its own data no sooner than a read outside a reset.
   localparam int EDGE_REQUEST_STEPS = 12;
-  localparam int PORT_SETTLE_EDGES = 4;
   int hist_reads_behind = 0;
 
   // A histogram read reaches its engine at the fourth core_clk edge after the reg_clk edge that takes it, and

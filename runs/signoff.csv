@@ -8,7 +8,7 @@ pcs_lane,exceptions,20
 pcs_lane,hold_slack_ns,0.012049
 pcs_lane,max_delays_ns,1.241
 pcs_lane,period_ns,0.941
-pcs_lane,power_mw,16.5285
+pcs_lane,power_mw,16.5205
 pcs_lane,setup_slack_ns,0.026147
 pcs_lane,synth_cells,39571
 pcs_lane,timed_endpoints,12520

@@ -159,8 +159,19 @@ detailed placement 85 s, clock tree 1,936 s, global route 3,295 s
 
 No overflow, and timing within reach of the routed ECO's repair on the
 fresh route, so the detailed route was started at 20:10 UTC with fifteen
-threads (``top-route-16``); it had not ended when this record was
-written.
+threads (``top-route-16``). Its initial route took 40 minutes and left
+19,411 markers (19,617 and 43 minutes at twelve threads in
+``top-route-15``); at that pace its optimization passes would have ended
+after the time left in the session, so it was stopped at 20:56 UTC in its
+first optimization pass, and nothing of it was kept. The next pass
+starts the top from its detailed route.
+
+On ``top-cts-16`` the ``reg_clk`` registers spread over 120 ps at SS (78 ps on
+``top-cts-16a``): with clock wires on M5, the register port's reset stage
+clocks at 430.9 ps, the register reset synchronizer at 409.9 ps and lane 4's
+marker spacing registers at 404.0 to 412.8 ps, against 309.1 ps for the
+request registers. Whether this costs the register port's port skew at
+sign-off was not checked.
 
 CI
 --

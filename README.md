@@ -125,8 +125,8 @@ The partition is signed off on the present RTL. The top is not.
   within 0.9 ps of each other at SS (46.7 ps apart on the tree that the
   fifteenth pass routed) and the crossbar lanes' shift clocks within 21 ps at SS
   (`shift-clock-probe-16b`). The top on the present RTL was built from its
-  synthesis to its global route with it (`make-top-16`), and its detailed
-  route was started (`top-route-16`): at global route no
+  synthesis to its global route with it (`make-top-16`); its detailed
+  route could not end within the session and was stopped (`top-route-16`): at global route no
   overflow, and on a fresh global route of its database the worst paths of
   the stage's report read +84.2 ps of setup and -25.8 ps of shift-mode hold
   at FF (`top-grt-16-probe`), against -79.9 ps and -97.3 ps in the stage's

@@ -168,9 +168,10 @@ The partition is signed off on the present RTL. The top is not.
   stage on the fifteenth pass's ECO database with a limit set on the whole
   design (`vt-swap-test-16`) left 84 partition input pins over 320 ps after
   its swaps, up to 1.7 ns on lane 7's `scan_in` and 2.1 ns on the tie net
-  that drives `lane_tx_side[2]` across all eight partitions. The models' input checks are scalar, so the top's
-  timing does not see the slew either; flat timing across both levels
-  does.
+  that drives `lane_tx_side[2]` across all eight partitions. The models'
+  input checks are scalar, so the top's timing does not see the slew
+  either; flat timing across both levels sees it in the delays of the
+  partitions' first cells.
 - `make signoff` from an empty build folder took 5 h 22 min
   (`make-signoff-12`), over the five hours. On the machine of the
   thirteenth to fifteenth passes the top's detailed route alone took

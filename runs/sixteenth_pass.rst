@@ -177,7 +177,10 @@ CI
 --
 
 ``.ci/run`` on a clean clone of aa30e40 with an empty HOME, beside the top's
-global route and the partition's sign-off (``ci-16``): rc 0 in 1,499 s.
+global route and the partition's sign-off (``ci-16``): rc 0 in 1,499 s. Again
+on 29d3425, after the records, a probe script and the specification's
+paragraph on the ``scan_clk`` tree: rc 0 in 1,379 s, the top's bench 25 of
+25 (58 s of runs), mutants 27 of 30 and 20 of 20.
 
 Still open after this pass
 --------------------------

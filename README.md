@@ -11,70 +11,64 @@ lane, and serves a request/acknowledge register port. Transmitted marker
 codewords carry the lane's status, with their parity patched. No data is
 corrected.
 
-![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_15.png)
+![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_17.png)
 
-*The top's final database in run `make-signoff-15` (81a4632, the RTL
-before the register port's mend of 300f3a5): lanes 0 to 7 (blue) on the south strip, the histogram SRAMs 0 to 7
-(red) in pairs along the upper leg's north edge, the top's standard cells
-in grey, and the notch left for the chip's management controller. Drawn by
-`scripts/layout_picture.py --plan` from the final database.*
+*The top's final database on the present RTL (`top-vt-17`, the files of
+29d3425): lanes 0 to 7 (blue) on the south strip, the histogram SRAMs 0 to
+7 (red) in pairs along the upper leg's north edge, the top's standard cells
+and fillers in grey, and the notch left for the chip's management
+controller. Drawn by `scripts/layout_picture.py --plan` from the final
+database.*
 
 ## Targets and results
 
-Figures name their run (see `runs/README.rst`) and the commit of the scripts
-that made it. The partition's come from the fourteenth pass's layout, on
-the present RTL (`lane-eco-14`, its final database), signed off again at
-81a4632 (`lane-signoff-15`) and at aa30e40 on the present bench
-(`lane-signoff-16`). The top's final figures come from the twelfth
-pass, on the RTL before f244193, the last top built to its final database
-and signed off (`make-signoff-12` at 36d26ac: `top-signoff-12`, and the
-project's own scripts on both final databases with the flow's extracted
-parasitics, `budgets-final-12`); that build balanced `core_clk` to the
-middle of the partition's register range, which b24347b takes back, so
-its setup and hold figures are worse than the tenth pass's, given beside
-them (`top-signoff-10` at b5e634b on `top-route-8`). The top on the
-RTL of 81a4632 (`make-signoff-15`, on the fourteenth pass's clock
-tree and global route) is built to its final database (`top-route-15`,
-`top-eco-15`, `top-vt-15`), with the own scripts (`budgets-final-15`,
-`top-own-15`) and the sign-off command's timing checks (`top-timing-15`)
-on it; where a row has both, the fifteenth pass's figures stand beside the
-twelfth pass's. Older rows name their own runs.
+Figures name their run (see `runs/README.rst`) and the commit of the files
+that made it. Both levels' layouts are of the present RTL:
 
-The top's RTL changed after the fifteenth pass: 300f3a5 mends the register
-port's answer after a one-edge register reset. The partition's RTL did not
-change, so its figures stand on the present RTL. Every top figure of the
-fifteenth pass below (`make-signoff-15`, `budgets-final-15`, `top-own-15`,
-`top-timing-15`) is of 81a4632's RTL, the RTL before that mend. The
-sixteenth pass started the top again from its synthesis on the present RTL
-with a new `scan_clk` trunk (c119a40); its figures in the table are named
-`top-*-16`.
+- the partition's fourteenth-pass layout (`lane-eco-14`, its final
+  database), signed off on the present RTL and bench at aa30e40
+  (`lane-signoff-16`);
+- the top's layout of the sixteenth and seventeenth passes: synthesis to
+  global route in `make-top-16`, detailed route, routed ECO and
+  threshold-voltage stage in `top-route-17`, `top-eco-17` and
+  `top-vt-17`, with the files of 29d3425;
+- the project's own scripts on both final databases (`budgets-final-17`),
+  and the sign-off command's checks on the top's final database, run
+  group by group (`top-logic-17`, `top-function-17`, `top-timing-17`,
+  `top-layout-17`, `top-decks-17`).
+
+No whole sign-off run of the top on this database was made: the groups
+ran side by side, each with its own output folder, since a whole run does
+not end in the time left after the top's build within one session. Where
+a group did not end, its row gives the last figure that a run measured,
+names that run and says which RTL it was on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +26.1 ps (`lane-signoff-16`); top -35.4 ps, missed (the crossbar's stage registers, after the balance to the partitions' middle, taken back in b24347b); flat -35.9 ps. Best top figure: +2.3 ps (`top-signoff-10`). The top on 81a4632's RTL: +10.66 ps after its clock tree, +1.13 ps at global route, -71.95 ps after the routed ECO on its own extraction, -20.09 ps after the threshold-voltage stage; sign-off's timing checks -19.8 ps (401 endpoints, the receive capture registers from `phy_rx_data_N`, `top-timing-15`); flat -24.2 ps (`budgets-final-15`), missed. The top on the present RTL (sixteenth pass): +7.23 ps after its clock tree; at global route repaired to +20.1 ps, then -79.9 ps in the stage's report after its last incremental route, and +84.2 ps on the same path on a fresh global route of its database (`top-grt-16-probe`) | `lane-signoff-16`; `top-signoff-12`, `budgets-final-12` at 36d26ac; `top-signoff-10` at b5e634b; `top-cts-14`, `top-grt-14` at 58ccbdc; `top-eco-15`, `top-vt-15`, `top-timing-15`, `budgets-final-15` at 81a4632; `top-cts-16`, `top-grt-16`, `top-grt-16-probe` at 300f3a5 |
-| hold, functional mode | slack >= 0 at every corner | partition meets (+13.4 ps at FF, `lane-signoff-15`, +12.0 ps over both modes in `lane-signoff-16`); top +19.5 ps (SS), +5.4 ps (TT), -2.0 ps (FF), missed; flat +19.5 ps (SS), -4.0 ps (FF, lane 0's elastic buffer into the crossbar). Best top figure: +1.5 ps at FF (`top-signoff-10`). The top on 81a4632's RTL: flat +21.1 ps (SS) and +3.8 ps (FF), met (`budgets-final-15`). Sign-off's timing checks on it: +21.1 ps (SS), +10.9 ps (TT), +3.8 ps (FF), met | `lane-signoff-15`; `top-signoff-12`; `budgets-final-12`; `budgets-final-15`; `top-timing-15` |
-| hold, shift mode | slack >= 0 at every corner | partition meets (+12.0 ps at FF, +13.5 ps at SS, after the routed ECO; -2.3 ps at SS before it, `lane-signoff-14`); top +16.1 ps (SS), -22.9 ps (TT), -47.7 ps (FF), missed on the crossbar's stage registers; flat +19.5 ps (SS) and -47.4 ps (FF, 7 endpoints: the crossbar's stage registers and `rx_side_held`, left by the routed ECO for lack of setup room). No flat miss into a partition's scan or settings input any more (-28.9 ps in `budgets-final-10`), since the partition's models carry those hold checks (d133752). The top on 81a4632's RTL: -196.17 ps at FF before the routed ECO and -106.46 ps after it (its own extraction); sign-off's timing checks -1.6 ps (SS, 1 endpoint), -59.9 ps (TT, 24) and -106.5 ps (FF, 486 endpoints, `top-timing-15`); flat -106.4 ps at FF on 10 endpoints and +21.9 ps at SS (`budgets-final-15`), missed on the stage registers of crossbar transmit lanes 0 to 3, whose shift clocks came through the scan trunk's west half (`shift-clock-probe-15`). The top on the present RTL, with the trunk from a centre buffer (c119a40): crossbar lanes' shift clocks within 21 ps of each other at SS on its clock-tree database (`shift-clock-probe-16b`; 983 to 1,038 ps on the fifteenth pass's tree); at global route -97.3 ps at FF in the stage's report and -25.8 ps on the same path on a fresh global route, not yet routed | `lane-signoff-15`, `lane-signoff-14`; `top-signoff-12`; `budgets-final-12`; `top-eco-15`, `shift-clock-probe-15`; `shift-clock-probe-16b`, `top-grt-16`, `top-grt-16-probe` |
-| flat timing across both levels | slack >= 0, SS and FF, both modes | on 81a4632's RTL, both levels' final netlists and extracted parasitics, each copy by its path: functional setup -24.2 ps at SS (401 endpoints, the receive capture registers from the PHY inputs), missed; shift hold -106.4 ps at FF (10 endpoints, the stage registers of crossbar transmit lanes 0 to 3), missed; functional hold +21.1 ps (SS) and +3.8 ps (FF), shift hold +21.9 ps (SS), setup at FF +192.3 ps (functional) and +539.6 ps (shift), met. The twelfth pass read -35.9 ps and -47.4 ps | `budgets-final-15` at 81a4632; `budgets-final-12` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | flat 571.7 to 707.4 ps at SS, mean 619.0 ps, skew 135.7 ps, missed: 1,018 of 11,164 registers outside 595 +/- 50 ps, the latest the crossbar's stage registers of transmit lane 1 (707.4 ps); the partitions' registers 578.2 to 673.0 ps. The twelfth pass read 276.4 ps of skew, the tenth 177.0 ps | own `clock_report.tcl`, `budgets-final-15`; `budgets-final-12` |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | flat skew 57.2 to 61.1 ps for every lane, met; insertion means 348.3 to 350.8 ps, the window of 350 +/- 40 ps missed by one scan lockup latch a lane (390.0 to 395.7 ps). The twelfth pass read 86.8 and 83.6 ps of skew for lanes 1 and 4 | own `clock_report.tcl`, `budgets-final-15`; `budgets-final-12` |
+| setup, SS, functional mode | slack >= 0 | partition +26.1 ps; top -20.6 ps, missed (462 of 19,523 endpoints, the receive capture registers from the PHY inputs `phy_rx_data_N`); flat across both levels -24.8 ps (524 endpoints, the same registers and two crossbar `stage_status` registers), missed | `lane-signoff-16` at aa30e40; `top-timing-17`, `budgets-final-17` at fda8e6f |
+| hold, functional mode | slack >= 0 at every corner | partition +12.0 ps; top +20.6 ps (SS), +9.7 ps (TT) and +3.5 ps (FF), met; flat +20.6 ps (SS) and +3.5 ps (FF), met | `lane-signoff-16`; `top-timing-17`; `budgets-final-17` |
+| hold, shift mode | slack >= 0 at every corner | partition met (+12.0 ps over both modes); top -60.2 ps at SS (2 endpoints), -84.7 ps at TT (103) and -106.5 ps at FF (328), missed; flat -41.9 ps (SS, 2 endpoints) and -105.7 ps (FF, 95), missed. The misses end at the crossbar's `stage_status` registers (and, at FF, some of lane 7's receive capture registers and the `fec_degraded` outputs); the crossbar's shift clocks, balanced to the partitions' registers, arrive about 265 ps after those of the top's flag registers at FF, and the functional paths into the same pins leave no setup room for the delay that the hold repair and the routed mend would add (402 pins left) | `lane-signoff-16`; `top-timing-17`; `budgets-final-17`; `top-eco-17` |
+| flat timing across both levels | slack >= 0, SS and FF, both modes | both levels' final netlists with extracted parasitics, each copy by its path: functional setup -24.8 ps at SS, shift hold -41.9 ps (SS) and -105.7 ps (FF), missed; functional hold +20.6 ps (SS) and +3.5 ps (FF), setup at FF +193.8 ps (functional) and +520.7 ps (shift), shift setup at SS +315.4 ps, met | `budgets-final-17` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | 572.0 to 752.8 ps at SS, mean 623.2 ps, skew 180.8 ps, missed: 1,201 of 11,164 registers outside 595 +/- 50 ps, the latest the crossbar's stage registers of transmit lane 0; the partitions' registers 586.3 to 667.2 ps | own `clock_report.tcl`, `budgets-final-17` |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | skew 58.0 to 59.9 ps for every lane, met; insertion means 348.5 to 350.8 ps, the window of 350 +/- 40 ps missed by one scan lockup latch a lane (390.9 to 394.0 ps) | own `clock_report.tcl`, `budgets-final-17` |
 | partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-16` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack | SRAMs 0 to 3 and 5 to 7 from -11.4 to -82.4 ps at SS against the registers' mean, within the limit; SRAM 4 at -123.6 ps at SS (-82.0 ps at FF), missed, for a target of -117.7 ps | own `offset_report.py`, `budgets-final-15` |
-| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2, the routed ECO's hold buffers among them); top 5.54% on its final database of 81a4632's RTL (4,547 cells, 409 of them the routed mend's, 462.7 of 8,344.8 um2), while that database still misses shift-mode hold by 106 ps, which the hold repair and the mend left for lack of setup room. The twelfth pass's top read 8.41% (6,560 cells and the mend's 407, 710.4 of 8,450.1 um2), which the count of that time gave as 7.92% without the mend's cells; the count takes them since 2d018fa | own `hold_buffers.tcl`: `top-own-15` at 81a4632 on `make-signoff-15`'s final databases; `budgets-final-12` |
-| SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells), top 1.1% (683 of 59,906 cells, after the threshold-voltage stage) on 81a4632's RTL | own `slvt_share.tcl`, `top-own-15` |
-| utilization | partition 52%, top 53% over the L | partition 52.0% at the start, 53.2% on its final database; top 53.3% at the start | `lane-signoff-3`, `lane-signoff-15`; `budgets-final-15` |
-| channels between partitions | at most 10 um | 8.64 um | `budgets-final-15` |
-| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-15` |
-| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-15` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top 1.09% | `lane-signoff-16`; `top-signoff-12` |
-| power | | partition 16.52 mW on the present bench's workload (`lane-signoff-16`); top 213.56 mW with its eight partitions, on the workload (`top-signoff-12`) | `lane-signoff-16`; `top-signoff-12` |
-| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass (`lane-signoff-16`); top: no router violation, routing (0 of 64,080 nets open), DRC (258 rules) and LVS trace pass (`top-signoff-12`) | `lane-signoff-16`; `top-signoff-12` |
-| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too (`lane-signoff-16`); the thirteenth pass's layout failed both (0.336 ns of slew against 0.32 ns, 77.5 ps of clock slew against 60 ps, `lane-signoff-13`), mended by leaf clock clusters of 8 and a slew margin at global route (e5f96e3). Top fails 4 of 13 items: slew up to 0.407 ns against 0.32 ns at SS on the crossbar's word selects (a hold buffer, repaired again after the hold repair since 12071e4); the clocks check fails 2 of 37 items (the flag registers' port skew, balanced in the ECO stage since d950e79). On 81a4632's RTL (`top-timing-15`): slew 0.333 ns at 3 pins at SS (`place15422/Y`, `input852/Y`), missed; the clocks check passes, 37 of 37 items (the flag registers' port skew 36.6 ps against 47.05 ps, clock slew at most 33.1 ps). Since 8074d2c the top's threshold-voltage stage swaps the drivers of pins over 95% of their slew limit to a faster flavour: run on the fifteenth pass's ECO database it left none of the three pins over (`vt-swap-test-16b`) | `lane-signoff-16`, `lane-signoff-13`; `top-signoff-12`; `top-timing-15`; `vt-swap-test-16b` |
-| planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis (54ea86b); top 47,486 from synthesis (f244193; 45,570 before) | `lane-signoff-15`; `top-synth-13` |
-| line rate | `bench_line_rate_pct` >= 100 | 100 | `lane-signoff-16`; `top-signoff-12`; `port-test-16` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack | seven SRAMs within the limit; SRAM 4 at -124.1 ps at SS (-83.0 ps at FF) against the registers' mean, for a target of -117.9 ps, missed | own `offset_report.py`, `budgets-final-17` |
+| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2); top 6.81% (5,686 cells, 810 of them the routed mend's, 579.0 of 8,497.0 um2), met | own `hold_buffers.tcl`, `budgets-final-17` |
+| SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells), top 1.8% (1,074 of 61,240 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-17` |
+| utilization | partition 52%, top 53% over the L | partition 52.0% at the start; top 53.3% at the start | `budgets-final-17` |
+| channels between partitions | at most 10 um | 8.64 um | `budgets-final-17` |
+| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-17` |
+| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-17` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top: the sign-off command's IR check passes on the present layout, 2 of 2 items (`top-layout-17`), its figure not written since the run was stopped before its end; the last figure, 1.09%, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-layout-17`; `top-signoff-12` at 36d26ac |
+| power | | partition 16.52 mW on the bench's workload; top: the power check passes on the present layout, 12 of 12 items, its figure not written since the run was stopped; the last figure, 213.56 mW with its eight partitions, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-layout-17`; `top-signoff-12` at 36d26ac |
+| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass; top on the present layout: no router violation after the route of the change (`top-eco-17`) and the LVS trace passes, 7 of 7 items (`top-decks-17`); the sign-off command's routing check was stopped unfinished (`top-layout-17`) and its DRC deck after 54 of its 508 windows (`top-decks-17`), both for lack of time. The last top to pass routing and DRC (258 rules) was of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-eco-17`, `top-layout-17`, `top-decks-17`; `top-signoff-12` at 36d26ac |
+| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too; top passes, 13 of 13 items, after the threshold-voltage stage's slew step (7 swaps, `top-vt-17`); the clocks check did not run on the present layout (the timing run was stopped before it), and whether the `reg_clk` spread of 165.9 ps at SS over its 474 registers (own report, `budgets-final-17`) costs the port skew that it checks is open | `lane-signoff-16`; `top-timing-17`, `top-vt-17`; `budgets-final-17` |
+| planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis; top 47,454 from synthesis | `lane-signoff-16`; `top-logic-17` |
+| line rate | `bench_line_rate_pct` >= 100 | 100 at both levels | `lane-signoff-16`; `top-function-17` |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
-| coverage | 90% of lines and branches | partition 100% and 100% (`lane-signoff-16`); top 99.87% and 99.06% on the present bench and RTL (`port-test-16`) | `lane-signoff-16` at aa30e40; `port-test-16` at 62aa1ca |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20 (`lane-signoff-16`); top 27 of 30 and 20 of 20 on the present bench and RTL (`port-test-16`), the three survivors argued in `runs/surviving_mutants.rst` | `lane-signoff-16` at aa30e40; `port-test-16` at 62aa1ca |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL and bench, 27 checks (`lane-signoff-16`). Top on 81a4632's RTL: the whole run could not end within the session; its timing checks alone (`top-timing-15`) give SIGNOFF FAIL on slack (setup -19.8 ps, shift hold -106.5 ps at FF) and electrical (slew 0.333 ns at 3 pins), with clocks, corners, parasitics, SDC, constrained and exceptions passing; lock, size, design, structure and bench passed in the stopped whole run. The last whole top run, `top-signoff-12` on the RTL before f244193: SIGNOFF FAIL, 26 checks pass. The top is not signed off, and the present RTL's top is not yet routed | `lane-signoff-16` at aa30e40; `top-timing-15` at 81a4632; `top-signoff-12` at 36d26ac |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.06% | `lane-signoff-16`; `top-function-17` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20; top 27 of 30 and 20 of 20, the three survivors argued in `runs/surviving_mutants.rst` | `lane-signoff-16`; `top-function-17` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL and bench, 27 checks. Top: not signed off. On its final database of the present RTL, the groups run side by side: logic (size, equiv, rtl, structure, crossings) and function (design, bench, coverage, mutants, gatesim) pass; timing fails slack and passes electrical, parasitics and corners, its clocks, sdc, constrained and exceptions checks not reached; layout passes placement, grid, macros, power and IR, its routing check not finished; decks pass LVS, the DRC deck not finished; lock, run alone, passes. Rebuilt, levels, goals, faults and record were not run | `lane-signoff-16` at aa30e40; `top-logic-17`, `top-function-17`, `top-timing-17`, `top-layout-17`, `top-decks-17` at fda8e6f |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -82,68 +76,47 @@ Open items with their figures stand in `signoff/pending`.
 
 The partition is signed off on the present RTL. The top is not.
 
-- The partition's fourteenth-pass database (`lane-eco-14`, its routed
-  database after the routed ECO stage) gives SIGNOFF PASS, 27 checks, at
-  81a4632 (`lane-signoff-15`) and again at aa30e40 on the present bench
-  (`lane-signoff-16`), and the own scripts pass its hold-buffer and
-  SLVT shares.
-- The top was last built to its final database and signed off in the
-  twelfth pass (`top-signoff-12`), on the RTL before the mends of f244193
-  and 54ea86b and with the partition of that pass: SIGNOFF FAIL on slack,
-  clocks and electrical, 26 checks pass. Its figures in the table are that
-  pass's.
-- On 81a4632's RTL and the present partition (`make-signoff-15`), the top had its
-  clock tree (`top-cts-14`), global route (`top-grt-14`), detailed route
-  (`top-route-15`, no violation) and routed ECO stage (`top-eco-15`). After
-  the ECO, on its own extraction, setup reads -71.95 ps, shift-mode hold
-  -106.46 ps at FF and slew 0.333 ns at three pins: the top misses slack
-  and slew on this layout before its sign-off run. Flat across both
-  levels (`budgets-final-15`) shift-mode hold fails at FF on 10 endpoints
-  (-106.4 ps), the stage registers of crossbar transmit lanes 0 to 3, fed
-  mostly from the flag registers (`fec_degraded`, the watchdogs' `locked`);
-  those lanes' shift clocks come through the scan trunk's west half, whose
-  repeater took 114.7 ps at FF against 34.5 ps on the east half
-  (`shift-clock-probe-15`), and the hold repair and the delay-cell mend
-  left them for lack of functional setup room. The cause was in the top's
-  shift-mode clock tree (`scan-trunk-probe-15`). Functional setup fails
-  flat at SS by 24.2 ps (401 endpoints, the receive capture registers from
-  the PHY inputs).
-- The top's threshold-voltage stage took setup to -20.09 ps (195 swaps)
-  and left hold at -106.46 ps; its final database holds 5.54% of cell area
-  in hold buffers, the mend's cells counted (`top-own-15`), and 1.1% SLVT.
-  The top's whole sign-off run on it could not end within the session and
-  was stopped after its first five checks passed (lock, size, design,
-  structure, bench); its timing checks, run alone (`top-timing-15`), fail
-  slack (setup -19.8 ps at SS on 401 endpoints, shift hold -106.5 ps at FF
-  on 486) and electrical (slew 0.333 ns at 3 pins), and pass clocks (37 of
-  37: the flag registers' port skew is within its limit on this layout),
-  corners, parasitics, SDC, constrained and exceptions.
-- The sixteenth pass builds the top's `scan_clk` strip tree from a centre
-  buffer, so that both halves have the same stages and wires, and gives
-  each lane's receive and crossbar mux a buffer of its own (c119a40). On
-  the clock-tree database the eight partitions' `scan_clk` pins arrive
-  within 0.9 ps of each other at SS (46.7 ps apart on the tree that the
-  fifteenth pass routed) and the crossbar lanes' shift clocks within 21 ps at SS
-  (`shift-clock-probe-16b`). The top on the present RTL was built from its
-  synthesis to its global route with it (`make-top-16`); its detailed
-  route could not end within the session and was stopped (`top-route-16`): at global route no
-  overflow, and on a fresh global route of its database the worst paths of
-  the stage's report read +84.2 ps of setup and -25.8 ps of shift-mode hold
-  at FF (`top-grt-16-probe`), against -79.9 ps and -97.3 ps in the stage's
-  own report after its last incremental route.
-- Each miss of the own scripts stands in `signoff/pending` with its
-  figure from the fifteenth pass's final databases (`budgets-final-15`,
-  152 passed, 13 failed): the `core_clk` insertion and skew (135.7 ps),
-  the `rx_clk_N` insertion window (one scan lockup latch a lane), SRAM 4's
-  clock offset (-123.6 ps) and flat timing across the hierarchy. Scan
-  shift (36 of 36 chains), the reset simulation (11 of 11), the hold-buffer
-  and SLVT shares, the floorplan and the channels pass.
+- The partition's fourteenth-pass database (`lane-eco-14`) gives SIGNOFF
+  PASS, 27 checks, on the present RTL and bench (`lane-signoff-16`), and
+  the own scripts pass its hold-buffer and SLVT shares
+  (`budgets-final-17`).
+- The top on the present RTL is built to its final database, GDS and
+  views: detailed route with no violation (`top-route-17`), routed ECO
+  stage (`top-eco-17`), threshold-voltage stage (`top-vt-17`). The
+  sign-off command's groups on it (`top-*-17`): logic (size, equiv, rtl,
+  structure, crossings), function (design, bench, coverage, mutants,
+  gatesim), layout (placement, grid, macros, power, ir) and decks (lvs) pass; timing fails slack (setup -20.6 ps at SS on
+  the receive capture registers from the PHY inputs; shift-mode hold
+  -60.2 ps at SS, -84.7 ps at TT and -106.5 ps at FF on the crossbar's
+  `stage_status` registers), while electrical, parasitics and corners
+  pass; the timing run's clocks, sdc, constrained and exceptions checks, the routing check and the DRC deck could not end within the session and were stopped unfinished. Lock, run alone, passes; the project checks (rebuilt,
+  levels, goals, faults, record) and a whole run on this database were not
+  run.
+- The shift-mode hold misses come from the top's shift clock tree: the
+  crossbar's shift clocks are balanced to the partitions' registers and
+  arrive about 265 ps after those of the top's flag registers at FF
+  (`top-eco-17`); the hold repair and the routed mend left 402 pins for
+  lack of functional setup room at the same D pins. c119a40 brought the
+  crossbar lanes' shift clocks within 24 ps of each other at FF on the
+  clock-tree database (`shift-clock-probe-16b`), which did not shorten
+  this gap. Not mended.
+- Each miss of the own scripts stands in `signoff/pending` with its figure
+  from `budgets-final-17` (151 passed, 14 failed): the `core_clk`
+  insertion and skew (180.8 ps), the `rx_clk_N` insertion window (one
+  scan lockup latch a lane), SRAM 4's clock offset (-124.1 ps) and flat
+  timing across the hierarchy. Scan shift (36 of 36 chains), the reset
+  simulation (11 of 11), the hold-buffer and SLVT shares, the floorplan
+  and the channels pass.
+- The layouts come from the flow's stages alone. The routed ECO
+  (`flow/scripts/eco.tcl`) and the threshold-voltage stage
+  (`flow/pcs_monitor/vt_swap.tcl`) are scripted stages that `make` runs on
+  each level's routed database; no separate ECO script or patch exists
+  outside them.
 - Not checked: the histogram's bound of two slots with clearing writes due
   (the bench reads only the ports), and the elastic buffer's last read
   after a receive reset alone (the specification's restart table), which no
-  bench run pins. The top bench's runs take 52 to 63 s together on the
-  present bench (`bench-16`, `port-test-16`), over the 40 s that the
-  sign-off command asks for.
+  bench run pins. The top bench's runs take 56 s together (`top-function-17`),
+  over the 40 s that the sign-off command asks for.
 - Three mutants of the top's draw survive the bench (27 of 30 caught, the
   bar is 85%), and no run of the bench can catch them
   (`runs/surviving_mutants.rst`). Numbers 7 (`csr_block`, the `busy` flag
@@ -152,33 +125,22 @@ The partition is signed off on the present RTL. The top is not.
   simulation; the record gives the case in which 27 could show in silicon.
   Number 5 (`prefix_level`, the carry into bit 39 of lane 4's histogram
   incrementer) shows only after 4,294,901,761 results in one counter.
-- After a register reset of one `reg_clk` edge that met a request raised
-  in the cycle after `reg_rst_n` rose, the register port answered each
-  later request from the previous request's response, as long as the
-  requester raised each request in the cycle after `csr_ack` fell
-  (`port-probe`), so a histogram read could return the data of the read
-  before it. 300f3a5 holds the port idle for four `reg_clk` edges after its
-  own reset, and the bench's `reg_reset` run checks the case: it fails on
-  the RTL before the mend and passes on it (`port-test-16`). The mend is
-  not laid out yet (the top's layout of the sixteenth pass reached
-  its global route).
 - The partitions' Liberty models give their input pins no slew limit, and
   the top's constraints set none, so no check of the flow or of sign-off
-  bounds the transition at them. A scratch run of the threshold-voltage
-  stage on the fifteenth pass's ECO database with a limit set on the whole
-  design (`vt-swap-test-16`) left 84 partition input pins over 320 ps after
-  its swaps, up to 1.7 ns on lane 7's `scan_in` and 2.1 ns on the tie net
-  that drives `lane_tx_side[2]` across all eight partitions. The models'
-  input checks are scalar, so the top's timing does not see the slew
-  either; flat timing across both levels sees it in the delays of the
-  partitions' first cells.
-- `make signoff` from an empty build folder took 5 h 22 min
-  (`make-signoff-12`), over the five hours. On the machine of the
-  thirteenth to fifteenth passes the top's detailed route alone took
-  2 h 35 min and its routed ECO 2 h 4 min (`top-route-15`, `top-eco-15`),
-  and the whole run does not fit in one session.
+  bounds the transition at them. A scratch run on the fifteenth pass's ECO
+  database with a limit set on the whole design (`vt-swap-test-16`) left
+  84 partition input pins over 320 ps, up to 1.7 ns on lane 7's `scan_in`
+  and 2.1 ns on the tie net that drives `lane_tx_side[2]` across all eight
+  partitions. The models' input checks are scalar, so the top's timing
+  does not see the slew either; flat timing across both levels sees it in
+  the delays of the partitions' first cells. Not measured on the present
+  layout.
+- The top's detailed route took 1 h 47 min and its routed ECO 1 h 33 min
+  at fifteen threads (`top-route-17`, `top-eco-17`); `make signoff` from an
+  empty build folder took 5 h 22 min in `make-signoff-12` and does not fit
+  in one session with the top's whole sign-off run.
 
-`runs/README.rst` lists every run, and `runs/sixteenth_pass.rst` records
+`runs/README.rst` lists every run, and `runs/seventeenth_pass.rst` records
 the last pass; the earlier passes have records of their own in `runs/`.
 
 ## Planned size

@@ -147,6 +147,12 @@ output folder, from 02:20 UTC (``top_checks_17.txt``):
 ``signoff run signoff/pcs_monitor.toml --only lock`` passes. Rebuilt,
 levels, goals, faults and record were not run. The top is not signed off.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 9d01a42 with an empty HOME (``ci-17``): rc 0
+in 1,464 s.
+
 Still open after this pass
 --------------------------
 

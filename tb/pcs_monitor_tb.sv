@@ -2449,6 +2449,8 @@ module pcs_monitor_tb;
     wait_core_ready(released);
   endtask
 
+  localparam int WATCHDOG_MAX = 65535;
+
   task automatic run_rx_clk_stop();
     int lane = 6;
     int data;
@@ -2456,6 +2458,7 @@ module pcs_monitor_tb;
     realtime ack_time;
     realtime restarted;
     realtime released;
+    realtime stopped;
     void'($value$plusargs("stop_lane=%d", lane));
     error_plan = 1;
     bring_up(2);
@@ -2503,6 +2506,37 @@ module pcs_monitor_tb;
     core_cycles(300);
     expect_register(EB_FLAGS, 0);
     expect_count(lane);
+
+    // At its largest value the watchdog still acts: with WATCHDOG at 65,535 and every receive clock stopped, each
+    // lane is reported locked until 65,535 cycles after its last result and unlocked after that. The last results
+    // arrive 60 cycles before the stop at the earliest (results are at most 57 cycles apart) and 5 cycles after it
+    // at the latest (a toggle that moved before the stop crosses in three core_clk edges), so the first read is
+    // answered before any lane's limit and the second is raised after every lane's.
+    write_register(WATCHDOG, 'hFFFF);
+    @(posedge core_clk);
+    #0.3;
+    stopped = $realtime;
+    /* verilator unroll_disable */
+    for (int other = 0; other < LANES; other++) begin
+      source_disrupt_until[other] = 1.0e9;
+      stop_measuring(other);
+    end
+    rx_running = 0;
+    #(cycles(WATCHDOG_MAX - 200));
+    read_register(LANE_STATUS, data, request_time, ack_time);
+    if (ack_time - stopped > cycles(WATCHDOG_MAX - 60))
+      fail("LANE_STATUS read too late before the largest watchdog limit");
+    if (data[7:0] != 8'hFF)
+      fail($sformatf("LANE_STATUS locked %08b under 65,535 cycles after the last results, with WATCHDOG at 65,535",
+                     data[7:0]));
+    while ($realtime - stopped < cycles(WATCHDOG_MAX + 20))
+      @(posedge core_clk);
+    read_register(LANE_STATUS, data, request_time, ack_time);
+    if (request_time - stopped < cycles(WATCHDOG_MAX + 10))
+      fail("LANE_STATUS read too early after the largest watchdog limit");
+    if (data[7:0] != 8'h00)
+      fail($sformatf("LANE_STATUS locked %08b over 65,535 cycles after the last results, with WATCHDOG at 65,535",
+                     data[7:0]));
   endtask
 
   task automatic run_ser();
@@ -3326,12 +3360,16 @@ module pcs_monitor_tb;
     model_slot[lane] = slot;
   endfunction
 
-  // A slot that advances again while its own clearing writes are still due. With a length of 1 every slot is
-  // used once, each result in bin 15, and the slot is then held. A length of 1 written 4 to 8 cycles before a
-  // lane's next result advances that lane's slot at once and again in the cycle after the result, and no counter
-  // of the skipped slot may keep its bin 15 count. The counters are compared with the model through the
-  // registers. The limit of two slots with clearing writes due is internal to the engine and is not seen here.
-  localparam int FILL_RESULTS = 20;
+  // A slot that advances again while its own clearing writes are still due. With a length of 2 every slot is
+  // used once, with one result in bin 15 and one in bin 9, and the slot is then held. A length of 1 written 6 to
+  // 8 cycles before a lane's next result, one in bin 9, advances that lane's slot at once and again in the cycle
+  // after the result. No counter of the skipped slot may keep its count from the fill: not bin 15, whose clearing
+  // write is still due when the slot advances again, nor bin 9, which the racing result updates while its
+  // clearing write is still due and those of about as many lower bins as the gap's cycles have been made. The
+  // counters are compared with the model through the registers. The limit of two slots with clearing writes due
+  // is internal to the engine and is not seen here.
+  localparam int FILL_RESULTS = 40;
+  localparam int RACE_BIN = 9;
 
   task automatic run_hist_slot_clear();
     int data;
@@ -3349,12 +3387,12 @@ module pcs_monitor_tb;
     /* verilator unroll_disable */
     for (int index = 0; index < 256; index++)
       for (int lane = 0; lane < LANES; lane++) begin
-        script_errors[lane][index] = index < FILL_RESULTS ? CORRECTABLE : 1 + (index + 3 * lane) % 14;
+        script_errors[lane][index] = index >= FILL_RESULTS ? 1 + (index + 3 * lane) % 14 : index % 2 == 0 ? CORRECTABLE : RACE_BIN;
         script_uncorrectable[lane][index] = index >= FILL_RESULTS && index % 16 == 11;
       end
     bring_up(2);
     slot_writes = 0;
-    write_slot_length(1);
+    write_slot_length(2);
     start_lanes();
 
     // every slot of every lane has been used once, and the slot is then held
@@ -3363,14 +3401,14 @@ module pcs_monitor_tb;
       ready = 1;
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES; lane++)
-        if (results[lane] < 17)
+        if (results[lane] < 34)
           ready = 0;
     end while (!ready);
     write_slot_length(0);
     core_cycles(120);
 
-    // The write must be compared 4 to 8 cycles before some lane's result arrives in a bin other than 15, with the
-    // agent raising the request 2 ns after the next reg_clk edge.
+    // The write must be compared 6 to 8 cycles before some lane's result arrives in bin 9, with the agent raising
+    // the request 2 ns after the next reg_clk edge.
     race_lane = -1;
     race_gap = 0;
     landing = 0;
@@ -3384,8 +3422,8 @@ module pcs_monitor_tb;
       /* verilator unroll_disable */
       for (int lane = 0; lane < LANES && race_lane < 0; lane++)
         for (int index = results[lane] > 3 ? results[lane] - 3 : 0; index < results[lane]; index++)
-          if (result_length[lane][index] != 0 && result_length[lane][index] != CORRECTABLE
-              && arrival_cycle(lane, index) - landing >= 4 && arrival_cycle(lane, index) - landing <= 8) begin
+          if (result_length[lane][index] == RACE_BIN
+              && arrival_cycle(lane, index) - landing >= 6 && arrival_cycle(lane, index) - landing <= 8) begin
             race_lane = lane;
             race_gap = arrival_cycle(lane, index) - landing;
           end
@@ -4120,7 +4158,11 @@ module pcs_monitor_tb;
     $finish;
   endtask
 
+  // the run that waits out the largest watchdog limit takes about 70 us
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "rx_clk_stop")
+      time_limit = 130000;
     #(time_limit);
     fail("watchdog: the run did not finish");
     finish_run();

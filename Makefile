@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 JOBS ?= 4
 FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: test unit-and-flow function bench mutants eb-unit model-test flow-ci top-early place views layout signoff clean
+.PHONY: test unit-and-flow function bench mutants eb-unit fault-probe model-test flow-ci top-early place views layout signoff clean
 
 # What CI runs on every landing. The sign-off checks of the function keep
 # JOBS cores busy on their own. The other checks run side by side after them,
@@ -15,7 +15,7 @@ FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 test: function unit-and-flow
 
 unit-and-flow:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target eb-unit model-test flow-ci top-early
+	$(MAKE) --no-print-directory -j 2 --output-sync=target eb-unit fault-probe model-test flow-ci top-early
 
 # the bench, its line and branch coverage, and mutants drawn over the RTL
 # that it must catch
@@ -30,6 +30,10 @@ mutants:
 
 eb-unit:
 	THREADS=$(JOBS) bash tests/run_eb_unit.sh
+
+# the top bench on the RTL and on copies with one-line faults that its runs must catch
+fault-probe:
+	THREADS=2 bash scripts/fault_probe.sh
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'

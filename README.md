@@ -64,11 +64,12 @@ names that run and says which RTL it was on.
 | routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass; top on the present layout: no router violation after the route of the change (`top-eco-17`) and the LVS trace passes, 7 of 7 items (`top-decks-17`); the sign-off command's routing check was stopped unfinished (`top-layout-17`) and its DRC deck after 54 of its 508 windows (`top-decks-17`), both for lack of time. The last top to pass routing and DRC (258 rules) was of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-eco-17`, `top-layout-17`, `top-decks-17`; `top-signoff-12` at 36d26ac |
 | electrical | Liberty's and the SDC's limits | partition passes, the clocks check too; top passes, 13 of 13 items, after the threshold-voltage stage's slew step (7 swaps, `top-vt-17`); the clocks check did not run on the present layout (the timing run was stopped before it), and whether the `reg_clk` spread of 165.9 ps at SS over its 474 registers (own report, `budgets-final-17`) costs the port skew that it checks is open | `lane-signoff-16`; `top-timing-17`, `top-vt-17`; `budgets-final-17` |
 | planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis; top 47,454 from synthesis | `lane-signoff-16`; `top-logic-17` |
-| line rate | `bench_line_rate_pct` >= 100 | 100 at both levels | `lane-signoff-16`; `top-function-17` |
+| line rate | `bench_line_rate_pct` >= 100 | 100 at both levels | `lane-function-18`, `function-18` at aa0c171 |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.06% | `lane-signoff-16`; `top-function-17` |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20; top 27 of 30 and 20 of 20, the three survivors argued in `runs/surviving_mutants.rst` | `lane-signoff-16`; `top-function-17` |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL and bench, 27 checks. Top: not signed off. On its final database of the present RTL, the groups run side by side: logic (size, equiv, rtl, structure, crossings) and function (design, bench, coverage, mutants, gatesim) pass; timing fails slack and passes electrical, parasitics and corners, its clocks, sdc, constrained and exceptions checks not reached; layout passes placement, grid, macros, power and IR, its routing check not finished; decks pass LVS, the DRC deck not finished; lock, run alone, passes. Rebuilt, levels, goals, faults and record were not run | `lane-signoff-16` at aa30e40; `top-logic-17`, `top-function-17`, `top-timing-17`, `top-layout-17`, `top-decks-17` at fda8e6f |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.37% | `lane-function-18`, `function-18` at aa0c171 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20; top 27 of 30 and 20 of 20, the three survivors argued in `runs/surviving_mutants.rst` | `lane-function-18`, `function-18` at aa0c171 |
+| one-line faults of the RTL | caught by the bench | 2 of 2 (the watchdog's expiry compare made strict, caught by `rx_clk_stop`; the histogram's stale lookup of the previous slot indexed by `bin[3:1]`, caught by `hist_race`), with the RTL as it is passing both runs; 0 of 2 with the bench of f73b9ec | own `fault_probe.sh`, `fault-probe-18` and `fault-probe-18-old` at edc50c6 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL, 27 checks, with the bench of aa30e40; on the present bench its design, bench, coverage and mutants checks pass again (`lane-function-18`). Top: not signed off. On its final database of the present RTL, the groups run side by side: logic (size, equiv, rtl, structure, crossings) and function (design, bench, coverage, mutants, gatesim) pass with the bench of fda8e6f; on the present bench design, bench, coverage and mutants pass (`function-18`), and gatesim has not run, since this build folder holds no top netlist; timing fails slack and passes electrical, parasitics and corners, its clocks, sdc, constrained and exceptions checks not reached; layout passes placement, grid, macros, power and IR, its routing check not finished; decks pass LVS, the DRC deck not finished; lock, run alone, passes. Rebuilt, levels, goals, faults and record were not run | `lane-signoff-16` at aa30e40; `top-logic-17`, `top-function-17`, `top-timing-17`, `top-layout-17`, `top-decks-17` at fda8e6f; `lane-function-18`, `function-18` at aa0c171 |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -77,15 +78,25 @@ Open items with their figures stand in `signoff/pending`.
 The partition is signed off on the present RTL. The top is not.
 
 - The partition's fourteenth-pass database (`lane-eco-14`) gives SIGNOFF
-  PASS, 27 checks, on the present RTL and bench (`lane-signoff-16`), and
-  the own scripts pass its hold-buffer and SLVT shares
-  (`budgets-final-17`).
+  PASS, 27 checks, on the present RTL with the bench of aa30e40
+  (`lane-signoff-16`), and the own scripts pass its hold-buffer and SLVT
+  shares (`budgets-final-17`). Its bench runs, coverage and mutants pass
+  on the present bench (`lane-function-18`).
+- The bench catches two one-line faults of the RTL that passed every run
+  before aa0c171: `rx_clk_stop` waits out a `WATCHDOG` of 65,535 with every
+  receive clock stopped, and `hist_race` updates a skipped slot's counter
+  while its clearing write is still due and lower bins' are made.
+  `scripts/fault_probe.sh`, in `make test`, builds the bench on the RTL and
+  on a copy with each fault: 2 of 2 caught (`fault-probe-18`), 0 of 2 with
+  the bench of f73b9ec (`fault-probe-18-old`). The top's gate-level runs of
+  the present bench have not run (no top netlist in this build folder);
+  they passed with the bench of fda8e6f (`top-function-17`).
 - The top on the present RTL is built to its final database, GDS and
   views: detailed route with no violation (`top-route-17`), routed ECO
   stage (`top-eco-17`), threshold-voltage stage (`top-vt-17`). The
   sign-off command's groups on it (`top-*-17`): logic (size, equiv, rtl,
   structure, crossings), function (design, bench, coverage, mutants,
-  gatesim), layout (placement, grid, macros, power, ir) and decks (lvs) pass; timing fails slack (setup -20.6 ps at SS on
+  gatesim, with the bench of fda8e6f), layout (placement, grid, macros, power, ir) and decks (lvs) pass; timing fails slack (setup -20.6 ps at SS on
   the receive capture registers from the PHY inputs; shift-mode hold
   -60.2 ps at SS, -84.7 ps at TT and -106.5 ps at FF on the crossbar's
   `stage_status` registers), while electrical, parasitics and corners
@@ -115,8 +126,8 @@ The partition is signed off on the present RTL. The top is not.
 - Not checked: the histogram's bound of two slots with clearing writes due
   (the bench reads only the ports), and the elastic buffer's last read
   after a receive reset alone (the specification's restart table), which no
-  bench run pins. The top bench's runs take 56 s together (`top-function-17`),
-  over the 40 s that the sign-off command asks for.
+  bench run pins. The top bench's runs take 33.6 s together
+  (`function-18`), within the 40 s that the sign-off command asks for.
 - Three mutants of the top's draw survive the bench (27 of 30 caught, the
   bar is 85%), and no run of the bench can catch them
   (`runs/surviving_mutants.rst`). Numbers 7 (`csr_block`, the `busy` flag
@@ -179,11 +190,13 @@ The test command, which CI runs:
 
 It runs the testbench, its coverage and its mutants through `signoff` (lock,
 design, bench, coverage and mutants), the elastic-buffer unit bench, the
-model's own tests, the partition's flow through global placement with the
+fault probe of the top bench (`scripts/fault_probe.sh`), the model's own
+tests, the partition's flow through global placement with the
 floorplan and scan check, and the early sign-off checks of both levels. The
-last four run two at a time after the sign-off checks. On an empty build
+last five run two at a time after the sign-off checks. On an empty build
 folder with two cores (`make -k test NUM_CORES=2 JOBS=2`) it takes 1,624 s,
-of which the mutants take 1,284 s (`test-time-7`, `runs/result_timing.rst`).
+of which the mutants take 1,284 s (`test-time-7`, `runs/result_timing.rst`). CI with eight cores, the fault probe
+included, took 1,292 s on edc50c6 (`ci-18`).
 
 `make views` builds both levels from the RTL and writes each level's
 hand-off views under `build/flow/LEVEL/views/`: LEF, a Liberty model for
@@ -232,7 +245,7 @@ removing them needs a change to the partition.
 | `rtl/` | Verilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
-| `tests/` | elastic-buffer unit bench, bench inputs (`tests/cases/`) |
+| `tests/` | elastic-buffer unit bench, bench inputs (`tests/cases/`), the fault probe's models (`tests/faults/`) |
 | `constraints/` | SDC for the `func` and `shift` modes of each level |
 | `flow/` | synthesis, scan, floorplan, grid, placement, clock tree, routing and final-stage scripts |
 | `scripts/` | the project's own checks |

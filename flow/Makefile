@@ -135,7 +135,7 @@ $(eval $(call stage,pcs_monitor,global_route,$(SCRIPTS)/global_route.tcl,$(TOP)/
 $(eval $(call stage,pcs_monitor,routed,$(SCRIPTS)/detail_route.tcl,$(TOP)/global_route.odb))
 # slew and hold repair on the routed top's extracted parasitics, and the
 # routing of the change
-$(eval $(call stage,pcs_monitor,eco,$(SCRIPTS)/eco.tcl,$(TOP)/routed.odb,$(TOP_SDC) $(LANE_VIEWS) $(PROJECT_DIR)/flow/pcs_monitor/partition_hold.tcl $(SCRIPTS)/port_references.tcl))
+$(eval $(call stage,pcs_monitor,eco,$(SCRIPTS)/eco.tcl,$(TOP)/routed.odb,$(TOP_SDC) $(LANE_VIEWS) $(PROJECT_DIR)/flow/pcs_monitor/partition_hold.tcl $(PROJECT_DIR)/flow/pcs_monitor/routed_clocks.tcl $(SCRIPTS)/port_references.tcl))
 # setup repair on the routed change's own extraction by threshold-voltage
 # swaps, which keep every pin and wire
 $(eval $(call stage,pcs_monitor,vt_swap,$(PROJECT_DIR)/flow/pcs_monitor/vt_swap.tcl,$(TOP)/eco.odb,$(TOP_SDC) $(LANE_VIEWS) $(PROJECT_DIR)/flow/pcs_monitor/partition_hold.tcl $(SCRIPTS)/port_references.tcl))

@@ -157,6 +157,20 @@ proc free_unchanged_cells {} {
 }
 global_route -start_incremental
 
+# a level's clock adjustments on the extracted wires (its routed_clocks.tcl),
+# ahead of the repairs, which then see the clocks as they end; the port
+# budgets' references are weighed again on the new arrivals
+proc eco_wires {spef} {
+  global_connect
+  estimate_parasitics -placement
+  scene_parasitics $spef
+}
+if {[file exists $project/flow/$level/routed_clocks.tcl]} {
+  source $project/flow/$level/routed_clocks.tcl
+  routed_clock_adjustments [list eco_wires ${base}_routed.spef]
+  port_reference_uncertainty 0
+}
+
 # flag registers' clock
 # Sign-off holds the registers that drive one output bus within 5% of the
 # period (47.05 ps) of their mean clock arrival. On top-signoff-12 the

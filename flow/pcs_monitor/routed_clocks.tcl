@@ -1,8 +1,8 @@
 # Shift-mode clock branches and SRAM clocks on the routed top's extracted wires
 #
 # The clock-tree stage balances the scan_clk side of the clock muxes on
-# placement estimates, which missed the routed branches by over 100 ps at
-# FF on the seventeenth pass. Each mux feeds one tree in both modes, so the
+# placement estimates, which the routed branches miss by up to 176 ps at FF
+# (top-eco-19). Each mux feeds one tree in both modes, so the
 # scan_clk branches are given delay stages here until every branch stands
 # as far after its functional arrival as the latest one; paths between
 # core_clk registers then keep their functional skew in shift mode. Only
@@ -249,9 +249,9 @@ proc balance_shift_clocks {fast_step slow_step weight refresh} {
 }
 
 # An SRAM clock more than limit ps before the top's registers' mean
-# core_clk arrival at SS takes delay stages until it is not. On the
-# seventeenth pass SRAM 4's clock, built 117.9 ps early on placement
-# estimates, stood 124.1 ps early on the routed top (budgets-final-17).
+# core_clk arrival at SS takes delay stages until it is not: SRAM 4's
+# clock, built 117.9 ps early on placement estimates, stands 126.1 ps early
+# on the routed wires (top-eco-19).
 proc hold_sram_offsets {limit refresh} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 3} {incr round} {

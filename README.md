@@ -11,10 +11,10 @@ lane, and serves a request/acknowledge register port. Transmitted marker
 codewords carry the lane's status, with their parity patched. No data is
 corrected.
 
-![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_17.png)
+![the top's final layout: the L, its eight lane partitions on the south strip and eight SRAMs along the upper leg's north edge, over a grey fill of standard cells](runs/pcs_monitor_final_19.png)
 
-*The top's final database on the present RTL (`top-vt-17`, the files of
-29d3425): lanes 0 to 7 (blue) on the south strip, the histogram SRAMs 0 to
+*The top's final database on the present RTL (`top-final-19`, the files of
+f764779): lanes 0 to 7 (blue) on the south strip, the histogram SRAMs 0 to
 7 (red) in pairs along the upper leg's north edge, the top's standard cells
 and fillers in grey, and the notch left for the chip's management
 controller. Drawn by `scripts/layout_picture.py --plan` from the final
@@ -23,53 +23,48 @@ database.*
 ## Targets and results
 
 Figures name their run (see `runs/README.rst`) and the commit of the files
-that made it. Both levels' layouts are of the present RTL:
+that made it. Both levels were rebuilt from the RTL in the nineteenth pass,
+at twelve threads, with the files of f764779:
 
-- the partition's fourteenth-pass layout (`lane-eco-14`, its final
-  database), signed off on the present RTL and bench at aa30e40
-  (`lane-signoff-16`);
-- the top's layout of the sixteenth and seventeenth passes: synthesis to
-  global route in `make-top-16`, detailed route, routed ECO and
-  threshold-voltage stage in `top-route-17`, `top-eco-17` and
-  `top-vt-17`, with the files of 29d3425;
-- the project's own scripts on both final databases (`budgets-final-17`),
-  and the sign-off command's checks on the top's final database, run
-  group by group (`top-logic-17`, `top-function-17`, `top-timing-17`,
-  `top-layout-17`, `top-decks-17`).
-
-No whole sign-off run of the top on this database was made: the groups
-ran side by side, each with its own output folder, since a whole run does
-not end in the time left after the top's build within one session. Where
-a group did not end, its row gives the last figure that a run measured,
-names that run and says which RTL it was on.
+- the partition to its final database (`lane-final-19`), the same
+  database as the fourteenth pass's `lane-eco-14` (its routed ECO reads
+  hold -9.08 ps before and +5.33 ps after the repair, setup +25.63 ps, as
+  then), and its whole sign-off run on it (`lane-signoff-19`);
+- the top from synthesis through its clock tree, global and detailed
+  route (`make-top-19`), its routed ECO stage with the `scan_clk`
+  branches set again on the extracted wires (`top-eco-19`), its
+  threshold-voltage stage and final database (`top-final-19`);
+- the project's own scripts on both final databases (`budgets-final-19`)
+  and a whole sign-off run of the top on its final database
+  (`top-signoff-19`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, SS, functional mode | slack >= 0 | partition +26.1 ps; top -20.6 ps, missed (462 of 19,523 endpoints, the receive capture registers from the PHY inputs `phy_rx_data_N`); flat across both levels -24.8 ps (524 endpoints, the same registers and two crossbar `stage_status` registers), missed | `lane-signoff-16` at aa30e40; `top-timing-17`, `budgets-final-17` at fda8e6f |
-| hold, functional mode | slack >= 0 at every corner | partition +12.0 ps; top +20.6 ps (SS), +9.7 ps (TT) and +3.5 ps (FF), met; flat +20.6 ps (SS) and +3.5 ps (FF), met | `lane-signoff-16`; `top-timing-17`; `budgets-final-17` |
-| hold, shift mode | slack >= 0 at every corner | partition met (+12.0 ps over both modes); top -60.2 ps at SS (2 endpoints), -84.7 ps at TT (103) and -106.5 ps at FF (328), missed; flat -41.9 ps (SS, 2 endpoints) and -105.7 ps (FF, 95), missed. The misses end at the crossbar's `stage_status` registers (and, at FF, some of lane 7's receive capture registers and the `fec_degraded` outputs); the crossbar's shift clocks, balanced to the partitions' registers, arrive about 265 ps after those of the top's flag registers at FF, and the functional paths into the same pins leave no setup room for the delay that the hold repair and the routed mend would add (402 pins left) | `lane-signoff-16`; `top-timing-17`; `budgets-final-17`; `top-eco-17` |
-| flat timing across both levels | slack >= 0, SS and FF, both modes | both levels' final netlists with extracted parasitics, each copy by its path: functional setup -24.8 ps at SS, shift hold -41.9 ps (SS) and -105.7 ps (FF), missed; functional hold +20.6 ps (SS) and +3.5 ps (FF), setup at FF +193.8 ps (functional) and +520.7 ps (shift), shift setup at SS +315.4 ps, met | `budgets-final-17` |
-| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | 572.0 to 752.8 ps at SS, mean 623.2 ps, skew 180.8 ps, missed: 1,201 of 11,164 registers outside 595 +/- 50 ps, the latest the crossbar's stage registers of transmit lane 0; the partitions' registers 586.3 to 667.2 ps | own `clock_report.tcl`, `budgets-final-17` |
-| `rx_clk_N` insertion and skew | 350 ps, 80 ps | skew 58.0 to 59.9 ps for every lane, met; insertion means 348.5 to 350.8 ps, the window of 350 +/- 40 ps missed by one scan lockup latch a lane (390.9 to 394.0 ps) | own `clock_report.tcl`, `budgets-final-17` |
-| partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-16` |
-| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack | seven SRAMs within the limit; SRAM 4 at -124.1 ps at SS (-83.0 ps at FF) against the registers' mean, for a target of -117.9 ps, missed | own `offset_report.py`, `budgets-final-17` |
-| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2); top 6.81% (5,686 cells, 810 of them the routed mend's, 579.0 of 8,497.0 um2), met | own `hold_buffers.tcl`, `budgets-final-17` |
-| SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells), top 1.8% (1,074 of 61,240 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-17` |
-| utilization | partition 52%, top 53% over the L | partition 52.0% at the start; top 53.3% at the start | `budgets-final-17` |
-| channels between partitions | at most 10 um | 8.64 um | `budgets-final-17` |
-| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-17` |
-| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-17` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top: the sign-off command's IR check passes on the present layout, 2 of 2 items (`top-layout-17`), its figure not written since the run was stopped before its end; the last figure, 1.09%, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-layout-17`; `top-signoff-12` at 36d26ac |
-| power | | partition 16.52 mW on the bench's workload; top: the power check passes on the present layout, 12 of 12 items, its figure not written since the run was stopped; the last figure, 213.56 mW with its eight partitions, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-layout-17`; `top-signoff-12` at 36d26ac |
-| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass; top on the present layout: no router violation after the route of the change (`top-eco-17`) and the LVS trace passes, 7 of 7 items (`top-decks-17`); the sign-off command's routing check was stopped unfinished (`top-layout-17`) and its DRC deck after 54 of its 508 windows (`top-decks-17`), both for lack of time. The last top to pass routing and DRC (258 rules) was of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-16`; `top-eco-17`, `top-layout-17`, `top-decks-17`; `top-signoff-12` at 36d26ac |
-| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too; top passes, 13 of 13 items, after the threshold-voltage stage's slew step (7 swaps, `top-vt-17`); the clocks check did not run on the present layout (the timing run was stopped before it), and whether the `reg_clk` spread of 165.9 ps at SS over its 474 registers (own report, `budgets-final-17`) costs the port skew that it checks is open | `lane-signoff-16`; `top-timing-17`, `top-vt-17`; `budgets-final-17` |
-| planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis; top 47,454 from synthesis | `lane-signoff-16`; `top-logic-17` |
+| setup, SS, functional mode | slack >= 0 | partition +26.1 ps; top +5.5 ps, met (-20.6 ps on the seventeenth pass's layout); TT +155.7 ps, FF +195.3 ps; flat across both levels +5.2 ps, met | `lane-signoff-19`; `top-signoff-19`; `budgets-final-19` |
+| hold, functional mode | slack >= 0 at every corner | partition +12.0 ps; top +21.8 ps (SS), +10.5 ps (TT) and +3.6 ps (FF), met; flat +21.8 ps (SS) and +3.6 ps (FF), met | `lane-signoff-19`; `top-signoff-19`; `budgets-final-19` |
+| hold, shift mode | slack >= 0 at every corner | partition met (+12.0 ps over both modes); top +3.6 ps at FF, met (-106.5 ps on the seventeenth pass's layout); -6.6 ps at TT (2 endpoints, -84.7 ps before) and -33.5 ps at SS (16 endpoints, -60.2 ps before), missed. Both misses at TT and the five worst at SS (the report lists five) are the register port's request registers from the inputs `csr_addr`, `csr_wdata` and `csr_write`: the routed ECO stage timed those inputs from the port budgets' reference register as the SDC chose it before the `scan_clk` stages moved the mean, so its hold repair did not see them. The crossbar's `stage_status` registers, the `fec_degraded` outputs and lane 7's receive capture registers meet hold at FF and TT in both modes, and flat timing meets them at SS; flat +16.4 ps (SS) and +3.6 ps (FF), met | `lane-signoff-19`; `top-signoff-19`; `budgets-final-19` |
+| flat timing across both levels | slack >= 0, SS and FF, both modes | both levels' final netlists with extracted parasitics, each copy by its path: functional setup +5.2 ps (SS) and +195.2 ps (FF), hold +21.8 ps (SS) and +3.6 ps (FF); shift setup +313.6 ps and +518.4 ps, hold +16.4 ps and +3.6 ps; met | `budgets-final-19` |
+| `core_clk` insertion and skew | 595 ps through the hierarchy, 100 ps | 571.5 to 752.8 ps at SS, mean 623.4 ps, skew 181.4 ps, missed: 1,307 of 11,164 registers outside 595 +/- 50 ps, the latest the crossbar's stage registers of transmit lane 0 (180.8 ps and 1,201 outside on the seventeenth pass's layout, `budgets-final-17`) | own `clock_report.tcl`, `budgets-final-19` |
+| `rx_clk_N` insertion and skew | 350 ps, 80 ps | skew 58.2 to 60.1 ps for every lane, met; insertion means 348.6 to 350.8 ps, the window of 350 +/- 40 ps missed by one scan lockup latch a lane (391.1 to 394.3 ps) | own `clock_report.tcl`, `budgets-final-19` |
+| partition's own insertion | what the top leaves it | mean clock arrival at SS from its pins: `core_clk` 229 ps, `rx_clk` 302 ps, `scan_clk` 364 ps; clock slew at most 34.0 ps (60 ps allowed) | `lane-signoff-19` |
+| scheduled offsets | within 120 ps, none on partition ports; SRAM clocks at the target from routed slack | every SRAM within the limit, -9.1 to -99.8 ps at SS against the registers' mean (SRAM 4 -99.8 ps, -68.9 ps at FF, after the routed ECO's delay stage; its clock-tree target -117.9 ps); no offset on a partition port | own `offset_report.py`, `budgets-final-19` |
+| hold buffers | under 8% of cell area per level, every cell that hold repair or the routed mend adds | partition 2.58% (2,062 cells, 150.3 of 5,818.9 um2); top 6.78% (5,649 cells, 52 of them the routed mend's, 576.4 of 8,504.8 um2), met | own `hold_buffers.tcl`, `budgets-final-19` |
+| SLVT share | at most 35% of cells | partition 0.0% (2 of 41,047 cells), top 1.2% (725 of 61,305 cells, after the threshold-voltage stage) | own `slvt_share.tcl`, `budgets-final-19` |
+| utilization | partition 52%, top 53% over the L | partition 52.0% at the start; top 53.3% at the start | `budgets-final-19` |
+| channels between partitions | at most 10 um | 8.64 um | `budgets-final-19` |
+| scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-19` |
+| reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-19` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top: the sign-off command's IR check was still running when the session ended (`top-signoff-19`); its last figure, 1.09%, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-19`; `top-signoff-19`; `top-signoff-12` at 36d26ac |
+| power | | partition 16.52 mW on the bench's workload; top: the power check passes, 12 of 12 items (`top-signoff-19`), its figure written only at the run's end, which the session did not reach; the last figure, 213.56 mW with its eight partitions, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-19`; `top-signoff-19`; `top-signoff-12` at 36d26ac |
+| routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass; top: no router violation after the route of the change (`top-eco-19`), the DRC deck passes, 3 of 3 items, and the LVS trace, 7 of 7 (`top-signoff-19`); the routing check was still running when the session ended | `lane-signoff-19`; `top-eco-19`, `top-signoff-19` |
+| electrical | Liberty's and the SDC's limits | partition passes, the clocks check too; top fails at one pin: `u_lane_crossbar/place15421/A` at 343.4 ps at SS and 327.3 ps at TT (320 ps allowed), on a 137 um net of a `BUFx4f` that carries one source bit to the word selects of transmit lanes 0 to 3, which the routed ECO's slew repair and the threshold-voltage stage's slew step left (the seventeenth pass's layout passed); capacitance passes; the clocks check had not ended when the session ended | `lane-signoff-19`; `top-signoff-19` |
+| planned cells | partition 26,000, top 17,000 | partition 39,571 from synthesis; top 47,454 from synthesis (`top-logic-17`; the RTL is unchanged, and the size check passes again) | `lane-signoff-19`; `top-signoff-19` |
 | line rate | `bench_line_rate_pct` >= 100 | 100 at both levels | `lane-function-18`, `function-18` at aa0c171 |
 | elastic-buffer read to PHY transmit | at most 8 cycles | 7 cycles | specification's latency table, checked by the top bench |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.37% | `lane-function-18`, `function-18` at aa0c171 |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 19 of 20; top 27 of 30 and 20 of 20, the three survivors argued in `runs/surviving_mutants.rst` | `lane-function-18`, `function-18` at aa0c171 |
 | one-line faults of the RTL | caught by the bench | 2 of 2 (the watchdog's expiry compare made strict, caught by `rx_clk_stop`; the histogram's stale lookup of the previous slot indexed by `bin[3:1]`, caught by `hist_race`), with the RTL as it is passing both runs; 0 of 2 with the bench of f73b9ec | own `fault_probe.sh`, `fault-probe-18` and `fault-probe-18-old` at edc50c6 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL, 27 checks, with the bench of aa30e40; on the present bench its design, bench, coverage and mutants checks pass again (`lane-function-18`). Top: not signed off. On its final database of the present RTL, the groups run side by side: logic (size, equiv, rtl, structure, crossings) and function (design, bench, coverage, mutants, gatesim) pass with the bench of fda8e6f; on the present bench design, bench, coverage and mutants pass (`function-18`), and gatesim has not run, since this build folder holds no top netlist; timing fails slack and passes electrical, parasitics and corners, its clocks, sdc, constrained and exceptions checks not reached; layout passes placement, grid, macros, power and IR, its routing check not finished; decks pass LVS, the DRC deck not finished; lock, run alone, passes. Rebuilt, levels, goals, faults and record were not run | `lane-signoff-16` at aa30e40; `top-logic-17`, `top-function-17`, `top-timing-17`, `top-layout-17`, `top-decks-17` at fda8e6f; `lane-function-18`, `function-18` at aa0c171 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS on the present RTL and bench, 27 checks, on its rebuilt database. Top: not signed off. Its whole sign-off run on its final database (`top-signoff-19`, twelve jobs, from 09:45 UTC) was still running in its routing, IR and clocks checks when the session ended, so it gave no verdict. By then lock, size, design, structure, bench (25 of 25), coverage, equiv, gatesim, crossings, mutants (27 of 30 and 20 of 20), grid, placement, macros, rtl, LVS, the DRC deck, power, parasitics and corners passed; slack failed only hold in shift mode at SS and TT, and electrical one pin's slew; rebuilt, frozen and antenna had nothing to judge; routing, IR, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported | `lane-signoff-19`, `top-signoff-19` at f764779 |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -77,52 +72,55 @@ Open items with their figures stand in `signoff/pending`.
 
 The partition is signed off on the present RTL. The top is not.
 
-- The partition's fourteenth-pass database (`lane-eco-14`) gives SIGNOFF
-  PASS, 27 checks, on the present RTL with the bench of aa30e40
-  (`lane-signoff-16`), and the own scripts pass its hold-buffer and SLVT
-  shares (`budgets-final-17`). Its bench runs, coverage and mutants pass
-  on the present bench (`lane-function-18`).
-- The bench catches two one-line faults of the RTL that passed every run
-  before aa0c171: `rx_clk_stop` waits out a `WATCHDOG` of 65,535 with every
-  receive clock stopped, and `hist_race` updates a skipped slot's counter
-  while its clearing write is still due and lower bins' are made.
-  `scripts/fault_probe.sh`, in `make test`, builds the bench on the RTL and
-  on a copy with each fault: 2 of 2 caught (`fault-probe-18`), 0 of 2 with
-  the bench of f73b9ec (`fault-probe-18-old`). The top's gate-level runs of
-  the present bench have not run (no top netlist in this build folder);
-  they passed with the bench of fda8e6f (`top-function-17`).
-- The top on the present RTL is built to its final database, GDS and
-  views: detailed route with no violation (`top-route-17`), routed ECO
-  stage (`top-eco-17`), threshold-voltage stage (`top-vt-17`). The
-  sign-off command's groups on it (`top-*-17`): logic (size, equiv, rtl,
-  structure, crossings), function (design, bench, coverage, mutants,
-  gatesim, with the bench of fda8e6f), layout (placement, grid, macros, power, ir) and decks (lvs) pass; timing fails slack (setup -20.6 ps at SS on
-  the receive capture registers from the PHY inputs; shift-mode hold
-  -60.2 ps at SS, -84.7 ps at TT and -106.5 ps at FF on the crossbar's
-  `stage_status` registers), while electrical, parasitics and corners
-  pass; the timing run's clocks, sdc, constrained and exceptions checks, the routing check and the DRC deck could not end within the session and were stopped unfinished. Lock, run alone, passes; the project checks (rebuilt,
-  levels, goals, faults, record) and a whole run on this database were not
-  run.
-- The shift-mode hold misses come from the top's shift clock tree: the
-  crossbar's shift clocks are balanced to the partitions' registers and
-  arrive about 265 ps after those of the top's flag registers at FF
-  (`top-eco-17`); the hold repair and the routed mend left 402 pins for
-  lack of functional setup room at the same D pins. c119a40 brought the
-  crossbar lanes' shift clocks within 24 ps of each other at FF on the
-  clock-tree database (`shift-clock-probe-16b`), which did not shorten
-  this gap. Not mended.
-- Each miss of the own scripts stands in `signoff/pending` with its figure
-  from `budgets-final-17` (151 passed, 14 failed): the `core_clk`
-  insertion and skew (180.8 ps), the `rx_clk_N` insertion window (one
-  scan lockup latch a lane), SRAM 4's clock offset (-124.1 ps) and flat
-  timing across the hierarchy. Scan shift (36 of 36 chains), the reset
-  simulation (11 of 11), the hold-buffer and SLVT shares, the floorplan
-  and the channels pass.
+- Both levels were rebuilt from the RTL at twelve threads (f764779). The
+  partition's database is the one signed off before, and its whole
+  sign-off run on it gives SIGNOFF PASS, 27 checks (`lane-signoff-19`).
+- The top's routed ECO stage now sets the `scan_clk` side of every clock
+  mux again on the extracted wires before its repairs
+  (`flow/pcs_monitor/routed_clocks.tcl`): each branch takes delay stages
+  until its registers' shift-mode arrival stands as far after their
+  functional one as the latest branch's, so paths between `core_clk`
+  registers keep their functional skew in shift mode. On the routed top
+  the branches stood 33 to 176 ps short at FF and took 101 stages. The
+  crossbar's `stage_status` registers, at -150.2 ps in shift mode at FF
+  before the repair (-58.3 ps in functional mode), were repaired with the
+  rest, and the mend left no pin for lack of setup room (402 on the
+  seventeenth pass, `top-eco-19`). The
+  same stage holds every SRAM clock within 110 ps of the registers' mean
+  (SRAM 4 took one stage, from -126.1 to -52.8 ps on the ECO's estimate;
+  -99.8 ps at SS on the final database). Flat timing across both levels
+  now meets setup and hold in both modes at SS and FF (`budgets-final-19`).
+- The top's sign-off run on its final database (`top-signoff-19`) meets
+  setup at every corner (+5.5 ps at SS, -20.6 ps on the seventeenth
+  pass's layout), functional hold at every corner, and shift-mode hold at
+  FF (+3.6 ps, -106.5 ps before); it misses shift-mode hold at SS
+  (-33.5 ps, 16 endpoints) and TT (-6.6 ps, 2 endpoints) at the register
+  port's request registers, and the slew limit at one pin (343.4 ps at SS).
+  The DRC deck, the LVS trace, power, gatesim and the logic and function
+  checks pass. The run was still in its routing, IR and clocks checks when
+  the session ended, so it gave no verdict, and routing, IR, clocks, sdc,
+  constrained, exceptions, levels, goals, faults and record did not
+  report.
+- The ECO stage reads the constraints before it adds the stages, so its
+  hold repair times the input ports in shift mode from the reference
+  register that the SDC chose before the `scan_clk` mean moved. Read
+  afresh, the register port's request registers miss hold at SS in shift
+  mode by up to 25.9 ps in the flow's reading (`top-final-19`) and 33.5 ps
+  at sign-off. The stages must be made before
+  the ECO stage reads the constraints, with their counts measured in a
+  session of their own; not done yet.
+- The own scripts' misses stand in `signoff/pending` with their figures
+  from `budgets-final-19` (155 passed, 10 failed): the `core_clk`
+  insertion and skew (181.4 ps, 180.8 ps on the seventeenth pass) and the
+  `rx_clk_N` insertion window (one scan lockup latch a lane). Scan shift
+  (36 of 36 chains), the reset simulation (11 of 11), flat timing, the
+  SRAM offsets, the hold-buffer and SLVT shares, the floorplan and the
+  channels pass.
 - The layouts come from the flow's stages alone. The routed ECO
-  (`flow/scripts/eco.tcl`) and the threshold-voltage stage
-  (`flow/pcs_monitor/vt_swap.tcl`) are scripted stages that `make` runs on
-  each level's routed database; no separate ECO script or patch exists
-  outside them.
+  (`flow/scripts/eco.tcl`, with the top's `routed_clocks.tcl`) and the
+  threshold-voltage stage (`flow/pcs_monitor/vt_swap.tcl`) are scripted
+  stages that `make` runs on each level's routed database; no separate ECO
+  script or patch exists outside them.
 - Not checked: the histogram's bound of two slots with clearing writes due
   (the bench reads only the ports), and the elastic buffer's last read
   after a receive reset alone (the specification's restart table), which no
@@ -146,12 +144,13 @@ The partition is signed off on the present RTL. The top is not.
   does not see the slew either; flat timing across both levels sees it in
   the delays of the partitions' first cells. Not measured on the present
   layout.
-- The top's detailed route took 1 h 47 min and its routed ECO 1 h 33 min
-  at fifteen threads (`top-route-17`, `top-eco-17`); `make signoff` from an
-  empty build folder took 5 h 22 min in `make-signoff-12` and does not fit
-  in one session with the top's whole sign-off run.
+- From an empty build folder the partition took 45 minutes to its views,
+  and the top's stages 3 h 32 min to its GDS at twelve threads (detailed
+  route 73 minutes, routed ECO 56 minutes, `make-top-19`, `top-eco-19`);
+  the top's whole sign-off run had not ended 60 minutes after its start
+  at twelve jobs (`top-signoff-19`), its DRC deck having passed after 41.
 
-`runs/README.rst` lists every run, and `runs/seventeenth_pass.rst` records
+`runs/README.rst` lists every run, and `runs/nineteenth_pass.rst` records
 the last pass; the earlier passes have records of their own in `runs/`.
 
 ## Planned size

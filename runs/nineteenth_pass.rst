@@ -194,7 +194,9 @@ of 20, the same three survivors), grid, placement, macros, rtl, LVS, the
 DRC deck (after 2,449 s), power, parasitics and corners pass. The run was
 still in its routing, IR and clocks checks when the session ended, so
 routing, IR, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record did not report, and the run gave no verdict.
+and record did not report, and the run gave no verdict. The log of the IR
+check's VDD analysis reads a worst drop of 7.67 mV (1.10%) for 0.214 W;
+its VSS analysis had not ended.
 
 CI
 --

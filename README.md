@@ -54,7 +54,7 @@ at twelve threads, with the files of f764779:
 | channels between partitions | at most 10 um | 8.64 um | `budgets-final-19` |
 | scan shift | every chain loads and unloads | 36 of 36 chains through the top's ports on both final netlists | `budgets-final-19` |
 | reset simulation | no control output unknown after reset | 11 of 11 on both final netlists | `budgets-final-19` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top: the sign-off command's IR check was still running when the session ended (`top-signoff-19`); its last figure, 1.09%, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-19`; `top-signoff-19`; `top-signoff-12` at 36d26ac |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32%; top: the sign-off command's IR check was still running when the session ended (`top-signoff-19`); the log of its VDD analysis reads 1.10% (7.67 mV of 0.7 V, 0.214 W in all), and its VSS analysis and verdict were not reached; the last verdict, 1.09%, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-19`; `top-signoff-19`; `top-signoff-12` at 36d26ac |
 | power | | partition 16.52 mW on the bench's workload; top: the power check passes, 12 of 12 items (`top-signoff-19`), its figure written only at the run's end, which the session did not reach; the last figure, 213.56 mW with its eight partitions, is of the RTL before f244193 (`top-signoff-12`) | `lane-signoff-19`; `top-signoff-19`; `top-signoff-12` at 36d26ac |
 | routing and DRC | no violation | partition: no router violation, routing, DRC deck and LVS trace pass; top: no router violation after the route of the change (`top-eco-19`), the DRC deck passes, 3 of 3 items, and the LVS trace, 7 of 7 (`top-signoff-19`); the routing check was still running when the session ended | `lane-signoff-19`; `top-eco-19`, `top-signoff-19` |
 | electrical | Liberty's and the SDC's limits | partition passes, the clocks check too; top fails at one pin: `u_lane_crossbar/place15421/A` at 343.4 ps at SS and 327.3 ps at TT (320 ps allowed), on a 137 um net of a `BUFx4f` that carries one source bit to the word selects of transmit lanes 0 to 3, which the routed ECO's slew repair and the threshold-voltage stage's slew step left (the seventeenth pass's layout passed); capacitance passes; the clocks check had not ended when the session ended | `lane-signoff-19`; `top-signoff-19` |
@@ -147,7 +147,7 @@ The partition is signed off on the present RTL. The top is not.
 - From an empty build folder the partition took 45 minutes to its views,
   and the top's stages 3 h 32 min to its GDS at twelve threads (detailed
   route 73 minutes, routed ECO 56 minutes, `make-top-19`, `top-eco-19`);
-  the top's whole sign-off run had not ended 60 minutes after its start
+  the top's whole sign-off run had not ended 80 minutes after its start
   at twelve jobs (`top-signoff-19`), its DRC deck having passed after 41.
 
 `runs/README.rst` lists every run, and `runs/nineteenth_pass.rst` records

@@ -148,7 +148,7 @@ The partition is signed off on the present RTL. The top is not.
   and the top's stages 3 h 32 min to its GDS at twelve threads (detailed
   route 73 minutes, routed ECO 56 minutes, `make-top-19`, `top-eco-19`);
   the top's whole sign-off run had not ended 80 minutes after its start
-  at twelve jobs (`top-signoff-19`), its DRC deck having passed after 41.
+  at twelve jobs (`top-signoff-19`), its DRC deck passing after 41 minutes.
 
 `runs/README.rst` lists every run, and `runs/nineteenth_pass.rst` records
 the last pass; the earlier passes have records of their own in `runs/`.
